@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second set of cases came from a later reading of the plan, and the changed
+plan was reviewed again in the same way. Each row gives the failing case,
+its severity, the fix now in the specification, and the testbench run or
+flow run that covers it. Runs are named as the bench takes them
+(``ltm_slice_tb +test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Update A of a word reads at edge n+1 and is written at n+4. Update C of the same word two slots later reads the old word, and by C's loop cycle A's result has left a one-deep forwarding window, so A's count is lost. Three slots apart, C's read meets A's write and returns X.
+     - serious
+     - Each result stays forwardable for four slots (loop register, write register, two history registers), newest match wins, matches decoded a stage ahead; the issue stage does not read a word that the macro writes at the same edge.
+     - ``ltm_slice_tb +test=forward``
+   * - R2
+     - A walker reads a word through the idle read port at the edge at which an update writes it, gets X, and the X reaches the quantile table and a postcard. A register read can meet the write the same way.
+     - serious
+     - A walker or register read waits a cycle while its macro writes the same word.
+     - ``ltm_slice_tb +test=forward`` (walker collision part)
+   * - R3
+     - A packer that holds a beat until four postcards are present delays the first of a burst of four by three cycles, 14 against the limit of 13.
+     - serious
+     - A beat leaves as soon as the export register is free; postcards are packed only while the export is stalled.
+     - ``ltm_top_tb +test=latency``
+   * - R4
+     - Slices 0 and 3 each offer a postcard every clock and the rest are idle. Fixed station weights give slice 0 three times slice 3's share.
+     - serious
+     - Each hop carries a registered count of busy slices behind it, and stations weight by those counts.
+     - ``ltm_top_tb +test=fairness``
+   * - R5
+     - At one event per bank per clock no update slot is idle, so each register read that takes one leaves a backlog that never drains, and a histogram dump fills the collision queues.
+     - serious
+     - Register reads use the idle macro's read port ahead of the walker and take an update slot only after 32 cycles.
+     - ``ltm_slice_tb +test=dump``
+   * - R6
+     - A word untouched for eight ticks has a tag equal to the epoch again and never decays; untouched for two to seven ticks it halves only once.
+     - serious
+     - Counters shift by the ticks elapsed since the tag (mod 8), and walkers write lagging words back. A bank whose read port is busy in every cycle can still alias, which ``WALK_OVERDUE`` shows.
+     - ``ltm_slice_tb +test=decay``, ``ltm_slice_tb +test=starve``
+   * - R7
+     - With ``rst_n`` low and no write arriving, closed clock gates keep thresholds, enables, counters and the sequence number at old values, and the first postcard after reset uses stale settings.
+     - serious
+     - Every clock gate is open while its block's reset is asserted.
+     - ``ltm_slice_tb +test=reset``, four-state reset simulation
+   * - R8
+     - Slice 0 reads the quantile table for a postcard every clock, so a register read of the quantile window, which only ages behind scanner writes, is never granted and ``reg_ack`` never rises.
+     - serious
+     - Superseded by S1: postcards no longer use the table's port, and a register read has priority over a walker write.
+     - ``ltm_slice_tb +test=quantile``
+   * - R9
+     - The core raises acknowledge with read data, ``reg_clk`` captures it in its first synchronizer stage, then ``rst_n`` clears the core-side acknowledge and data, and the read completes with wrong data and no error.
+     - serious
+     - The core-side handshake registers are reset by ``reg_rst_n`` synchronized into ``clk``, not by ``rst_n``; a request that arrives during core reset waits; an access that the core reset cuts off completes with ``reg_error``.
+     - ``ltm_top_tb +test=core_reset``
+   * - R10
+     - An east-edge clock entry with a tree balanced to the westmost slice puts a long insertion on the head's export registers, which must still sit in sign-off's port skew window.
+     - minor
+     - Port budgets count from the mean register arrival; the top's tree balances its registers against the slices' internal latency.
+     - top routed timing and flat timing (not run yet)
+   * - R11
+     - With random queue numbers each bank sees binomial arrivals against one service a clock, which drops about 3.5% at depth 8, so the sustained figure would read about 3.86.
+     - minor
+     - The sustained workload is exactly one event per bank per clock; the random spread is the imbalance case, reported apart.
+     - ``ltm_slice_tb +test=workload``, ``ltm_slice_tb +test=imbalance``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One sample a clock keeps the single-port quantile table busy with postcard reads, so every forced walker write takes a cycle from the postcards. After the third forced write the latency reaches 14 cycles and later samples drop, although the slice must send one postcard a clock.
+     - serious
+     - Postcards read a 128 x 5 flip-flop copy of p99, written with the table; the macro serves only walker writes and register reads.
+     - ``ltm_slice_tb +test=quantile``
+   * - S2
+     - A histogram read is waiting in a slice when ``reg_rst_n`` alone is pulsed. Management then starts a write, and the old read response acknowledges it.
+     - serious
+     - An outstanding-access flag that only the core reset clears holds any new access until the old response has returned and been discarded.
+     - ``ltm_top_tb +test=reg_reset``
+   * - S3
+     - Slice 0 sends one postcard and goes quiet. The count behind station 1 drops to zero while the postcard waits in the hop, and with slices 1 and 5 saturated it is never granted.
+     - serious
+     - A chain input that holds a postcard has a weight of at least one.
+     - ``ltm_top_tb +test=fairness``
+   * - S4
+     - Nothing clears the histogram and quantile memories after reset, so a queue starts with random counts, and after a core reset alone a word written at epoch 5 looks three ticks old.
+     - serious
+     - After every core reset the slice clears all nine macros in parallel for 128 cycles; events are ignored and register accesses wait meanwhile. The macro models start with non-zero contents.
+     - ``ltm_slice_tb +test=reset``
+   * - S5
+     - Bank 0 takes one event every clock, so no update slot is ever idle and the refresh that the walker asks for is never issued. A stopped queue's counts come back after eight ticks.
+     - serious
+     - Walkers write lagging words back through the idle write port of the macro, four edges after their read, cancelled when an update of that word is in flight or reads it at that edge.
+     - ``ltm_slice_tb +test=decay``
+
+Review of the changed plan
+--------------------------
+
+The changed plan (rows S1 to S5 and the indirect histogram read) was
+reviewed again against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Sojourns below 1 us all fall in word 0. With the macro chosen by ``bucket[2]`` alone, every bank reads macro 0 in every cycle at the peak rate, so every walker stops, quantiles freeze and untouched words of macro 0 alias after eight ticks.
+     - serious
+     - The macro is chosen by ``bucket[2] ^ queue[2]``. A single hot queue can still stop its bank's walker, which is stated and counted in ``WALK_OVERDUE``. A forced register read pre-empts the queue head.
+     - ``ltm_slice_tb +test=starve``, ``ltm_slice_tb +test=workload`` (short sojourns)
+   * - C2
+     - An update whose read was suppressed (it forwards from the write at that edge) leaves the macro's read port idle. A walker reads there and schedules a write-back for the edge at which that update writes, so two writes meet on one port. Separately, a write-back and an update read of the same word at one edge had two conflicting rules.
+     - serious
+     - The second read path may use a macro only when no update was issued to it, read or not. A pending write-back is cancelled when an update reads its word at that edge, and the update reads normally.
+     - ``ltm_slice_tb +test=forward``
+   * - C3
+     - The core side of the register port, reset only by ``reg_rst_n``, had no register for the access on the bus. After ``reg_rst_n`` alone a late response answers the next access, and after ``rst_n`` alone the port waits for a response that the stations have lost.
+     - serious
+     - A busy register that only the core reset clears tracks the access, discards its late response, and holds new accesses; after a core reset the handshake side completes the lost access with ``reg_error``.
+     - ``ltm_top_tb +test=reg_reset``, ``ltm_top_tb +test=core_reset``
+   * - C4
+     - The export budget was given from the export register's clock pin, but the top's clock pin is on the east edge and the tree is balanced to the westmost slices, so an insertion of 250 to 350 ps would leave little of the 372 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers, so insertion cancels; the tree gives the head an early branch and keeps port registers within 30 ps of their mean.
+     - top routed timing, ``clocks`` check of sign-off (not run yet)
+   * - C5
+     - At a collision queue depth of 12 to 16 the 16-cycle windows for decay order and register-read freshness are too short.
+     - minor
+     - The windows are stated as 8 + ``COLLISION_DEPTH`` cycles.
+     - ``ltm_slice_tb +test=decay``
+   * - C6
+     - The plan still described the refresh through the update loop, and claimed that register reads keep counts exact though they do not write back.
+     - minor
+     - Stale text removed; only updates, walker write-backs and forced register reads re-tag a word.
+     - document change
+   * - C7
+     - With every register access waiting during the memory clear, ``STATUS.init_busy`` could never be read as 1, and the read bounds did not hold during the clear.
+     - minor
+     - Only ``HIST_ADDR`` writes and ``QUANTILE`` reads wait during the clear; the bounds apply after it.
+     - ``ltm_slice_tb +test=reset``
+   * - C8
+     - A station count that includes a slice masked in ``ARB_MASK`` gives the unmasked slice behind it two thirds of a share.
+     - minor
+     - Counts include only unmasked slices with postcards.
+     - ``ltm_top_tb +test=fairness``
+   * - C9
+     - Clearing ``EXPORT_CTRL`` while a beat is held would withdraw ``exp_tvalid``, which AXI4-Stream forbids.
+     - minor
+     - The enable stops only new beats.
+     - ``ltm_top_tb +test=backpressure``
+   * - C10
+     - ``TS_DELAY``, the reset latency to each slice, and the tick latency were left to the RTL, so the bench had no number to check.
+     - minor
+     - The numbers are stated in the specification (Top, Time and decay).
+     - ``ltm_top_tb +test=latency``, ``ltm_top_tb +test=decay``
+   * - C11
+     - The error rules contradicted each other, and a request held through a register domain reset had no stated outcome.
+     - minor
+     - One rule for ``reg_error`` with its three cases; a held request is a new access after the reset.
+     - ``ltm_top_tb +test=reg_reset``
+   * - C12
+     - Whether a pop frees an entry for writes at the same edge, and the width of the slice counters, were unstated.
+     - minor
+     - A pop frees its entry at the same edge; slice counters are 32 bits and wrap.
+     - ``ltm_slice_tb +test=imbalance``
+   * - C13
+     - A slice input budget without a minimum sets the hold arrival equal to the setup arrival, so slice hold checks at its ports prove nothing.
+     - minor
+     - Every slice port budget has a minimum of 0 ps.
+     - slice sign-off timing, ``constraints/ltm_slice_func.sdc``

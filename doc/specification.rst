@@ -1,0 +1,397 @@
+Saguaro-LTM specification
+=========================
+
+Saguaro-LTM keeps a latency histogram for every queue of the switch and
+reports the outliers. Each of the switch's eight pipelines has a slice
+(``ltm_slice``) that takes up to four dequeue events a clock from its
+traffic manager, counts each event's sojourn time into its queue's
+histogram, keeps the p50, p90, p99 and p99.9 buckets of every queue, and
+turns samples above a per-class threshold into 128-bit postcards. The top
+(``ltm_top``) holds the register port, the time and decay distribution,
+an 8:1 postcard arbiter along a central spine, and a packer onto a 512-bit
+AXI4-Stream export. The ports and registers are given in the interface
+document (*Saguaro-LTM interface*); this document describes how the
+design is built.
+
+The design is ASAP7 at 1.125 GHz (888 ps), eight copies of one hardened
+slice of about 24,000 cells and a top of about 10,000 cells.
+
+Slice
+-----
+
+Each slice serves 128 queues. A queue's histogram has 32 buckets of 15
+bits, four to a 64-bit word, so a queue has eight words. Queues are
+interleaved over four banks by ``queue[1:0]``, and each bank holds its
+256 words in two 1R1W 128x64 macros.
+
+.. list-table:: Word layout
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 14:0, 29:15, 44:30, 59:45
+     - counters 0 to 3 (bucket ``4w`` to ``4w+3``)
+   * - 62:60
+     - decay epoch tag
+   * - 63
+     - spare, written 0
+
+.. list-table:: Addressing an event
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bank
+     - ``queue[1:0]``
+   * - word in bank (8 bits)
+     - ``{queue[6:2], bucket[4:2]}``
+   * - macro of the pair
+     - ``bucket[2] ^ queue[2]``
+   * - macro address (7 bits)
+     - ``{queue[6:2], bucket[4:3]}``
+   * - counter in word
+     - ``bucket[1:0]``
+
+Neighbouring buckets of a queue sit in different macros, and the choice
+flips with ``queue[2]``. Short sojourns (below 1 us, buckets 0 to 3) all fall
+in word 0, so without the flip every bank would read macro 0 in every cycle
+at the peak rate and its walker would stop. With it, queues whose
+``queue[2]`` differs use different macros for the same buckets.
+
+Pipeline
+~~~~~~~~
+
+For an event sampled at edge ``e`` (stage 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - register loaded
+   * - e
+     - ``ltm_event_in``
+     - lane registers at the pins, with the slice's ``timestamp``
+   * - e+1
+     - ``ltm_event_in``
+     - bucket, bank, word, counter, sample flag (sojourn above its class threshold)
+   * - e+2
+     - ``ltm_crossbar``, ``ltm_collision_queue``
+     - entry written into the bank's collision queue
+   * - e+3
+     - ``ltm_bank``
+     - issue register (queue head popped); read address to the macro
+   * - e+4
+     - ``ltm_bank``
+     - macro captures the read
+   * - e+5
+     - ``ltm_bank``
+     - read data register
+   * - e+6
+     - ``ltm_bank``
+     - loop register: decayed, merged and incremented word
+   * - e+7
+     - ``ltm_bank``
+     - write register
+   * - e+8
+     - ``ltm_bank``
+     - macro captures the write
+
+These are the times with an empty collision queue. A bank issues one
+update a clock, so an event that waits behind others moves later by the
+wait.
+
+Bank loop
+~~~~~~~~~
+
+The loop register closes on itself in one cycle. The word comes either
+from the read data register or from the newest in-flight result for the
+same word, its counters are shifted right by ``(epoch - tag) mod 8``, the
+tag is set to the epoch, and the selected counter is incremented with
+saturation at 32,767. A forced register read goes through the same loop
+with an increment of zero.
+
+An update's read is captured at edge ``r`` and its write at ``r+4``. A read
+captured at ``r+4`` or earlier does not see that write, so an update must
+take the result of each of the four updates issued before it when they hit
+the same word. During an update's loop cycle those four results are in
+the loop register, the write register and two history registers behind
+it. The address compares are made one stage ahead, against the words that
+will be in those four places, and registered as a one-hot select, so the
+loop itself adds one AND-OR select in front of the decay shifter and the
+incrementer.
+
+A read and a write of one address at one edge return X from the macro.
+The issue stage therefore does not read when an update writes the same
+address at that edge, and the forwarded result is used instead. A walker
+or register read waits a cycle in that case too. A pending walker
+write-back of a word is cancelled when an update reads that word at the
+write-back edge, and the update then reads normally.
+
+The loop must keep at least 60 ps of setup slack at the slow corner after
+routing, because the overflow change planned after sign-off adds a
+saturation test and a four-way halve inside it.
+
+Walkers and refresh
+~~~~~~~~~~~~~~~~~~~
+
+Each bank has a second read path, used by its walker and by register
+reads of histogram words. It may use a macro of the pair only in a cycle in
+which no update is issued to that macro, whether or not the update's read
+was suppressed. Its data register is loaded one cycle
+after the read, and one cycle later the decayed word (tag set to the
+epoch) is in a second register and is handed to the walker or to the
+register block.
+
+When the word's tag lagged, the walker's read also writes the decayed word
+back. The write goes in four edges after the read, when the macro's write
+port is free: updates write four edges after their issue, and no update
+was issued to this macro at the walker's read. The write-back is
+cancelled when an update of the same word was in flight at the walker's
+read (issued in the three cycles before it) or reads that word at the
+write-back edge. Updates that read the word between the two edges write
+later, with their own decayed result, so nothing is lost. A cancelled
+write-back is tried again on the next pass.
+
+A register read of a histogram word goes ahead of the walker on the second
+read path. When it has waited 32 cycles there, it takes the next update
+slot ahead of the collision queue head, goes through the loop as a zero
+increment (which also writes the word back), and the loop result is
+returned. At the peak rate that slot costs one entry of queue backlog.
+
+A walker has no such fallback. Traffic that issues an update to the same
+macro of a bank in every cycle, such as one hot queue with short
+sojourns, stops that bank's walker until the traffic eases. Its quantile
+entries then keep their last values, ``WALK_OVERDUE`` counts the ticks, and
+words of that macro that nothing touches for eight ticks alias.
+
+A walker walks queues ``4j + bank`` for ``j`` = 0 to 31. For each queue it
+reads the eight words twice: the first pass sums the 32 decayed counters
+into ``N`` (20 bits), and the second accumulates them in bucket order and
+records, for each ``p`` of 500, 900, 990 and 999, the first bucket where
+``1000 * cumulative >= p * N``. ``p * N`` is formed after the first pass
+with shifts and adds. The walker then writes the queue's entry to the
+quantile table. With no traffic a pass of one queue takes about 45 cycles,
+so a bank is walked in about 1,500 cycles.
+
+Each walker raises a flag when it finishes a pass over its 32 queues. At
+every decay tick, each bank whose flag is clear adds one to
+``WALK_OVERDUE``, and every flag is then cleared.
+
+Collision queues
+~~~~~~~~~~~~~~~~
+
+Each bank has a queue of ``COLLISION_DEPTH`` entries of word and counter.
+It takes up to four writes a clock in lane order and gives the head to the
+bank, which pops one a clock. A pop frees its entry for writes at the same
+edge. Writes beyond the free space are dropped, from the highest lane
+down, and counted. The depth was set from cell
+counts at the first synthesis (see `Sizes`_).
+
+Under the sustained workload, exactly one event per bank per clock, every
+queue stays empty and the slice updates four words a clock. With queue
+numbers drawn at random the arrivals at a bank are binomial against one
+service a clock, and some events are dropped; that case is measured apart
+as the imbalance case.
+
+Quantile table and postcards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ltm_quantile_table`` holds the single-port 128x64 macro with one entry
+per queue (p50, p90, p99, p99.9 and valid), written by the walkers and read
+by the register block. A register read has priority over a walker write,
+and a walker waits for its write to be taken, so a register read completes
+within a few cycles. The table also keeps each queue's p99 in a 128 x 5
+flip-flop copy, written with the table and read by the postcard unit.
+Postcards therefore never use the macro's port, and the table cannot slow
+them.
+
+``ltm_postcard`` picks one sample a clock (round robin over the lanes),
+reads the p99 copy, builds the postcard and puts it into a four-entry FIFO
+whose head is the ``pc_*`` register. The stages are: sample flag (e+1),
+pick (e+2), postcard built (e+3), ``pc_*`` register (e+4). With an empty
+FIFO a postcard reaches ``pc_*`` in that cycle.
+
+Reset and memory clear
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's ``rst_n`` is synchronous. After it ends, the slice clears all
+nine macros in parallel, one address a cycle for 128 cycles, with zero
+counters and tag 0, and resets the epoch and the p99 copy. During the
+clear, events are ignored, and writes to ``HIST_ADDR`` and reads of
+``QUANTILE`` wait until it ends. Other registers answer, so
+``STATUS.init_busy`` can be polled.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - ``ltm_reg_port``
+     - four-phase handshake on ``reg_clk``, synchronizers both ways, and the core side that issues one request at a time on the register bus
+   * - ``ltm_top_regs``
+     - decay interval, export enable, arbiter mask, export counters
+   * - ``ltm_time_dist``
+     - registers ``timestamp``, makes ``decay_tick``, and delays both so every slice sees them with the same latency
+   * - ``ltm_station`` (4)
+     - one per column on the spine: merges its two slices into the postcard chain, and pipelines the register bus, time, tick and reset
+   * - ``ltm_packer``
+     - packs postcards into 512-bit beats and holds the export register
+
+Postcard chain
+~~~~~~~~~~~~~~
+
+Station ``c`` serves slices ``c`` (south) and ``c+4`` (north) and the chain
+from station ``c-1``; station 3 feeds the packer. Every hop is a valid and
+ready stage with a registered ready and a two-entry buffer, so a hop passes
+one postcard a clock and adds one cycle.
+
+Each hop carries, beside the postcard, a registered count of the slices
+behind it that have a postcard waiting and are enabled in ``ARB_MASK``. A station grants its chain input up
+to that many postcards (at least one while it holds a postcard) and each of
+its own slices one, in turn, skipping inputs with nothing to send. Any set
+of busy slices then gets an equal share of the export.
+
+Latency without contention, for slice ``c`` or ``c+4``: five slice stages,
+``4 - c`` stations, the packer and the export register, so 11 cycles for
+column 0 (the westmost) and 8 for column 3. Two cycles of the limit of 13
+remain for timing fixes.
+
+Register bus
+~~~~~~~~~~~~
+
+The core side of ``ltm_reg_port`` sends one request at a time. Its
+handshake registers (request synchronizer, acknowledge, read data and
+error) are reset by ``reg_rst_n`` synchronized into ``clk``. A separate
+busy register, which only the core reset clears, tracks the access on the
+bus. When ``reg_rst_n`` alone hits while an access is on the bus, the busy
+register keeps it, its response is discarded when it arrives, and a new
+access is not sent until then. When the core reset hits while an access
+is on the bus, the stations and slices lose it, and the handshake side
+completes it with ``reg_error`` once the core reset has ended. Along the
+spine the request carries the slice number (3 bits), write, the 8-bit
+slice address and 32 bits of write data, and the response returns 32 bits
+of read data, an error bit and a valid strobe: 79 wires. Each station
+registers the request westward and the response eastward, and raises
+``rb_valid`` only at the addressed slice.
+
+Time and decay
+~~~~~~~~~~~~~~
+
+``ltm_time_dist`` registers ``timestamp`` and counts cycles for
+``decay_tick``. Both pass through the stations with one register a hop,
+and delay registers in the nearer stations give every slice the same
+latency. ``TS_DELAY`` is this latency plus the slice's own sampling; the
+top's RTL states its value and the testbench checks it.
+
+Clocks and resets
+-----------------
+
+``clk`` (888 ps) and ``reg_clk`` (5 ns, asynchronous) are the only clocks.
+The only crossings are the register port handshake (two-flop
+synchronizers on request and acknowledge, data held stable by the
+handshake) and the two reset synchronizers.
+
+``rst_n`` is synchronized into ``clk`` and piped to the slices through the
+stations. ``reg_rst_n`` is synchronized into ``reg_clk`` and separately into
+``clk``, where it resets the core-side handshake registers of the register
+port. The core reset does not touch them, so an acknowledge already given
+is never cut short. ASAP7's scan flip-flops have no asynchronous reset, so
+every reset is used synchronously after its synchronizer.
+
+Clock gates (``ltm_clock_gate``, the kit's integrated clock gate) cover the
+banks, the walkers, the postcard unit and the register blocks. Every gate
+is open while its block's reset is asserted, and in scan shift.
+
+Scan
+~~~~
+
+Full scan with the kit's SDFH flip-flops: eight chains per slice and four
+at the top, one of them for the ``reg_clk`` domain. Chains are stitched by
+placement. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 2:1 rectangle sized for 52% starting utilization, with the
+event edge south and the spine edge north (slice coordinates). The eight
+1R1W macros (8.36 x 33.6 um) stand in one row across the middle, a pair per
+bank, banks west to east. The left macro of a pair is mirrored (MY) and
+the right one unmirrored, so both pin edges face an 18 um channel that
+holds the bank's loop. The south band holds the lane registers, bucket
+logic, crossbar and collision queues, next to the ``ev_*`` pins. The north
+band holds the quantile table macro (16.72 x 21.6 um) in the centre, the
+walkers, postcard unit and registers, and the ``pc_*``, ``rb_*``,
+``timestamp``, ``decay_tick`` and clock pins. One third of the M6 tracks
+is blocked in horizontal bands for the switch's pipe-to-pipe buses, and
+the slice's M6 power straps stay out of those bands.
+
+Top
+~~~
+
+Slices 0 to 3 form the south row (R0) and 4 to 7 the north row (MX), columns
+west to east, so each column's two postcard edges face each other across a
+12 um spine. Channels between columns and margins to the die edge are at
+most 12 um. A head region east of the last column holds the packer,
+register port, time distribution and top registers, beside the east-edge
+pins for ``exp_*``, ``reg_*``, ``timestamp``, the clocks, resets and
+``scan_en``. Each slice's ``ev_*`` and scan pins face the die edge beside it.
+
+Budgets
+-------
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port except ``slice_id`` and scan is registered inside the slice
+and at its partner in the top. The period is shared between the two
+levels, and the slice gets the larger part for inputs, since its pin to
+register paths are short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - budget in ``func``
+     - top's share
+   * - ``ev_*``
+     - input delay 450 ps
+     - 356 ps outside plus 94 ps for the top's buffers and wire
+   * - ``timestamp``, ``decay_tick``, ``rb_valid``, ``rb_write``, ``rb_addr``, ``rb_wdata``, ``pc_ready``, ``rst_n``
+     - input delay 450 ps
+     - station register to slice pin
+   * - ``pc_valid``, ``pc_data``, ``rb_rvalid``, ``rb_rdata``, ``rb_rerror``
+     - output delay 450 ps
+     - slice pin to station register, less setup and uncertainty
+
+Port budgets count from the mean clock arrival at the registers on the
+port paths, as sign-off measures them, so the tree's insertion delay
+cancels. The tree must instead keep those registers within 30 ps (5% of the
+period, ASAP7's window) of their mean. The export registers sit in the head
+region at the east edge, beside the clock pin, so the top's tree gives the
+head an early branch and balances the slices' internal registers to it.
+The export budget then leaves 888 - 489 - 27 = 372 ps from the mean clock
+arrival to ``exp_*``.
+
+The slice budgets have a minimum of 0 ps on every port, so the slice's hold
+checks assume no delay outside, and the top's hold checks assume the
+slice's own clock-to-output from its timing view.
+
+IR drop
+~~~~~~~
+
+The 3% static drop is shared as 1% inside the slice and 2% in the top.
+Each slice draws about 21.5 mW of macro power (2.5 mW per 1R1W macro, 1.5
+mW for the quantile table) and an estimated 15 mW of logic.
+
+Sizes
+-----
+
+The cell counts of the first synthesis and the collision queue depth that
+they gave are recorded in the run records.
