@@ -322,8 +322,10 @@ the lane after the picked one. Every other sample of that cycle adds one
 to ``PICK_DROPS`` and to the postcard's drop field.
 
 A picked sample enters a four-entry postcard FIFO whose head is the
-``pc_*`` register. When the FIFO is full the sample is dropped, and counts
-in ``FIFO_DROPS`` and in the next postcard's drop field.
+``pc_*`` register. When the FIFO holds four postcards at the start of the
+sample's cycle, the sample is dropped, even if the head leaves in that
+cycle, and it counts in ``FIFO_DROPS`` and in the next postcard's drop
+field.
 
 .. list-table:: Postcard, 128 bits
    :header-rows: 1
@@ -355,8 +357,8 @@ The sequence number counts postcards that entered the FIFO, so a FIFO
 drop shows as a gap only in the drop field.
 
 The timestamp field holds the value that the top's ``timestamp`` port had
-``TS_DELAY`` cycles before the edge that sampled the event, where
-``TS_DELAY`` is the same for every slice and given in the specification.
+``TS_DELAY`` = 5 cycles before the edge that sampled the event, the same
+for every slice.
 
 Latency
 -------
@@ -555,8 +557,8 @@ Slice registers (``0x0k00 + offset``)
 
 Word ``w`` of queue ``q`` holds buckets ``4w`` to ``4w+3``, so
 ``HIST_DATA0`` of word 2 gives buckets 8 and 9. Counters are 32 bits and
-wrap. RW1C counters are cleared by any write. A counter event in the cycle
-of the clearing write is lost.
+wrap. RW1C counters are cleared by any write. Counter events in the two
+cycles before the clearing write is carried out may be lost.
 
 A write to ``HIST_ADDR`` completes when the data is in ``HIST_DATA0/1``, at
 most 48 cycles after it reached the slice. A read of ``QUANTILE[q]``
@@ -612,8 +614,14 @@ reset of one domain alone leaves the other running.
 
 An access that starts in the first ``reg_clk`` cycle after either reset
 ends is carried out normally. A request that the manager holds high
-through a register domain reset is taken as a new access when the reset
-ends.
+through a register domain reset is not carried out: the port waits for
+``reg_req`` to fall before it takes a new request.
+
+Each reset must be held low for at least four ``reg_clk`` periods (20 ns),
+with both clocks running. Outputs follow a reset through its synchronizer:
+``reg_ack``, ``reg_rdata`` and ``reg_error`` are low from the second
+``reg_clk`` edge after ``reg_rst_n`` falls, and ``exp_tvalid`` is low from
+the third ``clk`` edge after ``rst_n`` falls.
 
 Back-pressure
 -------------

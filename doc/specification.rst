@@ -117,9 +117,12 @@ take the result of each of the four updates issued before it when they hit
 the same word. During an update's loop cycle those four results are in
 the loop register, the write register and two history registers behind
 it. The address compares are made one stage ahead, against the words that
-will be in those four places, and registered as a one-hot select, so the
-loop itself adds one AND-OR select in front of the decay shifter and the
-incrementer.
+will be in those four places, and registered as a one-hot select. The
+shift amount (epoch less the source's tag) and the counter to increment
+are registered in the same stage, so the loop itself is a five-way AND-OR
+select, a shifter by a registered amount and a saturating incrementer.
+Each bank keeps its own registered copy of the epoch, so a tick reaches
+the banks one cycle after the slice samples it.
 
 A read and a write of one address at one edge return X from the macro.
 The issue stage therefore does not read when an update writes the same
@@ -235,7 +238,7 @@ Top
    * - ``ltm_top_regs``
      - decay interval, export enable, arbiter mask, export counters
    * - ``ltm_time_dist``
-     - registers ``timestamp``, makes ``decay_tick``, and delays both so every slice sees them with the same latency
+     - registers ``timestamp`` and makes ``decay_tick`` from ``DECAY_INTERVAL``
    * - ``ltm_station`` (4)
      - one per column on the spine: merges its two slices into the postcard chain, and pipelines the register bus, time, tick and reset
    * - ``ltm_packer``
@@ -246,8 +249,10 @@ Postcard chain
 
 Station ``c`` serves slices ``c`` (south) and ``c+4`` (north) and the chain
 from station ``c-1``; station 3 feeds the packer. Every hop is a valid and
-ready stage with a registered ready and a two-entry buffer, so a hop passes
-one postcard a clock and adds one cycle.
+ready stage with a registered ready. A hop holds two postcards, the
+sender's output register and one skid entry at the receiver, which is
+enough at one postcard a clock because the receiver lowers its ready as
+soon as the skid entry fills. A hop adds one cycle.
 
 Each hop carries, beside the postcard, a registered count of the slices
 behind it that have a postcard waiting and are enabled in ``ARB_MASK``. A station grants its chain input up
@@ -283,9 +288,11 @@ Time and decay
 
 ``ltm_time_dist`` registers ``timestamp`` and counts cycles for
 ``decay_tick``. Both pass through the stations with one register a hop,
-and delay registers in the nearer stations give every slice the same
-latency. ``TS_DELAY`` is this latency plus the slice's own sampling; the
-top's RTL states its value and the testbench checks it.
+and station ``c`` adds ``c`` delay registers on its own slices' tap, so
+every slice sees them four registers after the head. With the head's own
+register, a slice samples the timestamp that the port had five cycles
+earlier (``TS_DELAY`` = 5). The slice reset takes the same path, so every
+slice leaves reset on the same edge. ``ARB_MASK`` travels with them.
 
 Clocks and resets
 -----------------
@@ -349,8 +356,9 @@ Budgets
 Slice ports
 ~~~~~~~~~~~
 
-Every slice port except ``slice_id`` and scan is registered inside the slice
-and at its partner in the top. The period is shared between the two
+Every slice port except ``slice_id``, ``pc_ready`` and scan is registered
+inside the slice and at its partner in the top. ``pc_ready`` comes from a
+station register and steers the slice's FIFO head directly. The period is shared between the two
 levels, and the slice gets the larger part for inputs, since its pin to
 register paths are short.
 
