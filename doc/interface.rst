@@ -302,8 +302,9 @@ Aliasing
 A word keeps its last decay epoch in a 3-bit tag, so a word that nothing
 reads for eight decay ticks or more looks fresh again and loses those
 halvings. The walkers write every word whose tag lags back through the
-idle write port of its macro, so with the decay interval at its minimum
-of 8,192 cycles each word is refreshed several times per tick. A walker
+idle write port of its macro. A walk of a bank takes about 1,400 cycles
+without traffic, so at the minimum decay interval of 8,192 cycles every
+word is written back once in each tick interval, soon after the tick. A walker
 can only read a macro in a cycle in which no update is issued to it.
 Traffic that issues to one macro of a bank in every cycle (one hot queue
 with sojourns below 1 us, for example) stops that bank's walker, and

@@ -38,6 +38,8 @@ module ltm_reg_port (
 );
 
   logic        reg_reset_n;
+  logic        reset_seen;
+  logic        request_armed;
   logic        request;
   logic        hold_write;
   logic [15:0] hold_addr;
@@ -77,11 +79,27 @@ module ltm_reg_port (
     .q   (reg_reset_n)
   );
 
+  // A request held high through a register domain reset is not taken; the port waits for
+  // reg_req to fall first, so a write is never carried out twice. The arm flag restarts at the
+  // first reset edge, so a request raised right after the reset, once reg_req has been low
+  // during it, is taken at once.
+  always_ff @(posedge reg_clk) begin
+    reset_seen <= !reg_reset_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n && !reset_seen) begin
+      request_armed <= !reg_req;
+    end else if (!reg_req) begin
+      request_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request <= 1'b0;
     end else begin
-      request <= reg_req;
+      request <= reg_req && request_armed;
     end
   end
 
