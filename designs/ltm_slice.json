@@ -1,0 +1,44 @@
+{
+  "top": "ltm_slice",
+  "files": [
+    "rtl/ltm_clock_gate.sv",
+    "rtl/ltm_rf_128x64.sv",
+    "rtl/ltm_sp_128x64.sv",
+    "rtl/ltm_event_in.sv",
+    "rtl/ltm_crossbar.sv",
+    "rtl/ltm_collision_queue.sv",
+    "rtl/ltm_bank.sv",
+    "rtl/ltm_scanner.sv",
+    "rtl/ltm_quantile_table.sv",
+    "rtl/ltm_postcard.sv",
+    "rtl/ltm_slice_regs.sv",
+    "rtl/ltm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ltm_slice_tb",
+    "files": ["tb/ltm_slice_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/slice_*.hex"],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload +verilator+rand+reset+2",
+      "+test=imbalance +verilator+rand+reset+2",
+      "+test=forward +verilator+rand+reset+2",
+      "+test=decay +verilator+rand+reset+2",
+      "+test=stale +verilator+rand+reset+2",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=quantile +verilator+rand+reset+2",
+      "+test=postcard +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ltm_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ltm_slice/config.mk", "sdc": ["constraints/ltm_slice_func.sdc"]},
+  "goal": {"figure": "bench_slice_updates_per_clock", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}
