@@ -261,7 +261,7 @@ update, a walker write-back or a forced register read at least once in
 every seven decay ticks (see `Aliasing`_).
 
 An event and a decay tick that reach the slice within ``W`` = 8 +
-``COLLISION_DEPTH`` cycles of each other (16 at the chosen depth of 8) are
+``COLLISION_DEPTH`` cycles of each other (12 at the chosen depth of 4) are
 ordered freely: the event's count may or may not be halved by that tick.
 An event sampled more than ``W`` cycles before a tick is halved by it, and
 one sampled more than ``W`` cycles after is not.

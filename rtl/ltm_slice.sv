@@ -4,7 +4,7 @@
 // quantile table entries, and samples above threshold leave as postcards.
 
 module ltm_slice #(
-  parameter int COLLISION_DEPTH = 8
+  parameter int COLLISION_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
