@@ -117,9 +117,13 @@ take the result of each of the four updates issued before it when they hit
 the same word. During an update's loop cycle those four results are in
 the loop register, the write register and two history registers behind
 it. The address compares are made one stage ahead, against the words that
-will be in those four places, and registered as a one-hot select. The
-shift amount (epoch less the source's tag) and the counter to increment
-are registered in the same stage, so the loop itself is a five-way AND-OR
+will be in those four places. Three of them are registers already in the
+stage ahead (the loop, write and first history register, which move on at
+the next edge), so the read data register takes the newest match among
+them or the macro's word there, and no second history register is kept.
+Only the result in the loop register itself is selected inside the loop.
+The shift amount (epoch less the source's tag) and the counter to
+increment are registered in the same stage, so the loop itself is a 2:1
 select, a shifter by a registered amount and a saturating incrementer.
 Each bank keeps its own registered copy of the epoch, so a tick reaches
 the banks one cycle after the slice samples it.

@@ -69,7 +69,7 @@ module ltm_bank (
   logic        fetch_forced;
   logic [7:0]  fetch_word;
   logic [3:0]  fetch_increment;
-  logic [4:0]  fetch_select;
+  logic        fetch_from_loop;
   logic [2:0]  fetch_lag;
   logic [59:0] fetch_value;
 
@@ -90,8 +90,6 @@ module ltm_bank (
   logic        history1_valid;
   logic [7:0]  history1_word;
   logic [62:0] history1_value;
-  logic        history2_valid;
-  logic [59:0] history2_value;
 
   logic       hist_busy;
   logic [5:0] hist_wait;
@@ -151,7 +149,6 @@ module ltm_bank (
                     || loop_valid
                     || write_valid
                     || history1_valid
-                    || history2_valid
                     || second_read_valid
                     || second_data_valid
                     || second_result_valid
@@ -214,7 +211,7 @@ module ltm_bank (
     end
   end
 
-  // The macro writes this word at the read edge, so the read is dropped and history2 supplies the word.
+  // The macro writes this word at the read edge, so the read is dropped and history1 supplies the word.
   assign issue_blocked = write_valid && write_word == issue_word;
   assign update_macro[0] = issue_valid && !macro_of(issue_word);
   assign update_macro[1] = issue_valid && macro_of(issue_word);
@@ -234,7 +231,7 @@ module ltm_bank (
     read_increment <= issue_increment;
   end
 
-  // Forwarding select, against the words that move into loop, write, history1 and history2 at the next edge
+  // Forwarding select against the four newest results of the bank, a stage ahead of the loop
   always_comb begin
     select_next = 5'b00001;
     if (history1_valid && history1_word == read_word) begin
@@ -273,17 +270,17 @@ module ltm_bank (
     fetch_forced <= read_forced;
     fetch_word <= read_word;
     fetch_increment <= read_increment;
-    fetch_select <= select_next;
+    fetch_from_loop <= select_next[1];
     fetch_lag <= epoch - source_tag;
-    fetch_value <= macro_of(read_word) ? macro_rdata[1][59:0] : macro_rdata[0][59:0];
+    fetch_value <= ({60{select_next[0]}} & (macro_of(read_word) ? macro_rdata[1][59:0] : macro_rdata[0][59:0]))
+                 | ({60{select_next[2]}} & loop_value[59:0])
+                 | ({60{select_next[3]}} & write_value[59:0])
+                 | ({60{select_next[4]}} & history1_value[59:0]);
   end
 
-  // Loop: select, decay, increment
-  assign loop_source = ({60{fetch_select[0]}} & fetch_value)
-                     | ({60{fetch_select[1]}} & loop_value[59:0])
-                     | ({60{fetch_select[2]}} & write_value[59:0])
-                     | ({60{fetch_select[3]}} & history1_value[59:0])
-                     | ({60{fetch_select[4]}} & history2_value);
+  // Loop: select, decay, increment. Every source but the loop register itself is selected into fetch_value
+  // a stage ahead, from the register that the word leaves at the fetch edge, so the loop keeps a 2:1 select.
+  assign loop_source = fetch_from_loop ? loop_value[59:0] : fetch_value;
 
   assign loop_decayed = decay(loop_source, fetch_lag);
   assign loop_next[62:60] = bank_epoch;
@@ -313,11 +310,9 @@ module ltm_bank (
     if (!rst_n) begin
       write_valid <= 1'b0;
       history1_valid <= 1'b0;
-      history2_valid <= 1'b0;
     end else begin
       write_valid <= loop_valid;
       history1_valid <= write_valid;
-      history2_valid <= history1_valid;
     end
   end
 
@@ -327,7 +322,6 @@ module ltm_bank (
     write_value <= loop_value;
     history1_word <= write_word;
     history1_value <= write_value;
-    history2_value <= history1_value[59:0];
   end
 
   assign forced_result = write_valid && write_forced;
