@@ -31,7 +31,9 @@
       "+test=stale +verilator+rand+reset+2",
       "+test=reset +verilator+rand+reset+2",
       "+test=quantile +verilator+rand+reset+2",
-      "+test=postcard +verilator+rand+reset+2"
+      "+test=postcard +verilator+rand+reset+2",
+      "+test=refresh +verilator+rand+reset+2",
+      "+test=saturate +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

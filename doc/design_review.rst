@@ -25,47 +25,47 @@ First review
      - Update A of a word reads at edge n+1 and is written at n+4. Update C of the same word two slots later reads the old word, and by C's loop cycle A's result has left a one-deep forwarding window, so A's count is lost. Three slots apart, C's read meets A's write and returns X.
      - serious
      - Each result stays forwardable for four slots (loop register, write register, two history registers), newest match wins, matches decoded a stage ahead; the issue stage does not read a word that the macro writes at the same edge.
-     - ``ltm_slice_tb +test=forward``
+     - ``ltm_slice_tb +test=forward``: bank 0 updates of one word 1 to 5 slots apart, alone, between other words and alternating with them, dumped against the model
    * - R2
      - A walker reads a word through the idle read port at the edge at which an update writes it, gets X, and the X reaches the quantile table and a postcard. A register read can meet the write the same way.
      - serious
      - A walker or register read waits a cycle while its macro writes the same word.
-     - ``ltm_slice_tb +test=forward`` (walker collision part)
+     - ``ltm_slice_tb +test=forward``: a bank 1 pattern that leaves macro 0 free only at queue 1's write-back edge, with histogram and ``QUANTILE`` reads against it; ``ltm_slice_tb +test=refresh``: walker reads next to updates of the same word
    * - R3
      - A packer that holds a beat until four postcards are present delays the first of a burst of four by three cycles, 14 against the limit of 13.
      - serious
      - A beat leaves as soon as the export register is free; postcards are packed only while the export is stalled.
-     - ``ltm_top_tb +test=latency``
+     - ``ltm_top_tb +test=latency``: a lone postcard from every slice and bursts of two to six from slice 0, each at its stated latency and against the model
    * - R4
      - Slices 0 and 3 each offer a postcard every clock and the rest are idle. Fixed station weights give slice 0 three times slice 3's share.
      - serious
      - Each hop carries a registered count of busy slices behind it, and stations weight by those counts.
-     - ``ltm_top_tb +test=fairness``
+     - ``ltm_top_tb +test=fairness``: shares within one per round for all eight slices, slices 0 and 3, 0 and 6, column 1, and slices 2, 3 and 7
    * - R5
      - At one event per bank per clock no update slot is idle, so each register read that takes one leaves a backlog that never drains, and a histogram dump fills the collision queues.
      - serious
      - Register reads use the idle macro's read port ahead of the walker and take an update slot only after 32 cycles.
-     - ``ltm_slice_tb +test=dump``
+     - ``ltm_slice_tb +test=workload``: all 1,024 words read during the sustained workload, with no collision drop and 4.0 updates per clock
    * - R6
      - A word untouched for eight ticks has a tag equal to the epoch again and never decays; untouched for two to seven ticks it halves only once.
      - serious
      - Counters shift by the ticks elapsed since the tag (mod 8), and walkers write lagging words back. A bank whose read port is busy in every cycle can still alias, which ``WALK_OVERDUE`` shows.
-     - ``ltm_slice_tb +test=decay``, ``ltm_slice_tb +test=starve``
+     - ``ltm_slice_tb +test=decay``: words idle for 1, 3, 7 and 9 ticks, and bank 2 saturated so that its walker stops and ``WALK_OVERDUE`` counts; ``ltm_slice_tb +test=stale``: walkers off, words that miss 1 to 10 ticks against the lazy model
    * - R7
      - With ``rst_n`` low and no write arriving, closed clock gates keep thresholds, enables, counters and the sequence number at old values, and the first postcard after reset uses stale settings.
      - serious
      - Every clock gate is open while its block's reset is asserted.
-     - ``ltm_slice_tb +test=reset``, four-state reset simulation
+     - ``ltm_slice_tb +test=reset``: core reset in mid-traffic after thresholds were set, every register's reset value and the first postcards after it; ``ltm_top_tb +test=core_reset``: register sweep after a core reset; the four-state reset simulation (``make reset-x``)
    * - R8
      - Slice 0 reads the quantile table for a postcard every clock, so a register read of the quantile window, which only ages behind scanner writes, is never granted and ``reg_ack`` never rises.
      - serious
      - Superseded by S1: postcards no longer use the table's port, and a register read has priority over a walker write.
-     - ``ltm_slice_tb +test=quantile``
+     - ``ltm_slice_tb +test=quantile``: 256 ``QUANTILE`` reads, each within 8 cycles, while a postcard leaves every clock; ``ltm_top_tb +test=latency``: timed ``QUANTILE`` reads during slice 0's saturated stream
    * - R9
      - The core raises acknowledge with read data, ``reg_clk`` captures it in its first synchronizer stage, then ``rst_n`` clears the core-side acknowledge and data, and the read completes with wrong data and no error.
      - serious
      - The core-side handshake registers are reset by ``reg_rst_n`` synchronized into ``clk``, not by ``rst_n``; a request that arrives during core reset waits; an access that the core reset cuts off completes with ``reg_error``.
-     - ``ltm_top_tb +test=core_reset``
+     - ``ltm_top_tb +test=core_reset`` at two ``reg_clk`` phases: core reset before, during and after a read, a write and a slow histogram read, then an access in the first cycle after it
    * - R10
      - An east-edge clock entry with a tree balanced to the westmost slice puts a long insertion on the head's export registers, which must still sit in sign-off's port skew window.
      - minor
@@ -75,7 +75,7 @@ First review
      - With random queue numbers each bank sees binomial arrivals against one service a clock, which drops about 3.5% at depth 8, so the sustained figure would read about 3.86.
      - minor
      - The sustained workload is exactly one event per bank per clock; the random spread is the imbalance case, reported apart.
-     - ``ltm_slice_tb +test=workload``, ``ltm_slice_tb +test=imbalance``
+     - ``ltm_slice_tb +test=workload`` (``slice_updates_per_clock``) and ``ltm_slice_tb +test=imbalance`` (``imbalance_updates_per_clock`` and ``imbalance_drop_percent``)
 
 Second reading
 --------------
@@ -93,27 +93,27 @@ Second reading
      - One sample a clock keeps the single-port quantile table busy with postcard reads, so every forced walker write takes a cycle from the postcards. After the third forced write the latency reaches 14 cycles and later samples drop, although the slice must send one postcard a clock.
      - serious
      - Postcards read a 128 x 5 flip-flop copy of p99, written with the table; the macro serves only walker writes and register reads.
-     - ``ltm_slice_tb +test=quantile``
+     - ``ltm_top_tb +test=latency``: slice 0 samples every clock for 2,000 cycles while its walkers write the table, and every postcard leaves at 11 cycles with none dropped; ``ltm_slice_tb +test=quantile``
    * - S2
      - A histogram read is waiting in a slice when ``reg_rst_n`` alone is pulsed. Management then starts a write, and the old read response acknowledges it.
      - serious
      - An outstanding-access flag that only the core reset clears holds any new access until the old response has returned and been discarded.
-     - ``ltm_top_tb +test=reg_reset``
+     - ``ltm_top_tb +test=reg_reset`` at two ``reg_clk`` phases: a slow histogram read cut off by a ``reg_rst_n`` pulse of the minimum length, then a read in the first ``reg_clk`` cycle after it, which must wait for the old response and not take it
    * - S3
      - Slice 0 sends one postcard and goes quiet. The count behind station 1 drops to zero while the postcard waits in the hop, and with slices 1 and 5 saturated it is never granted.
      - serious
      - A chain input that holds a postcard has a weight of at least one.
-     - ``ltm_top_tb +test=fairness``
+     - ``ltm_top_tb +test=fairness``: six lone postcards of slice 0, at each phase of station 1's turn, each exported within 64 cycles while slices 1 and 5 saturate
    * - S4
      - Nothing clears the histogram and quantile memories after reset, so a queue starts with random counts, and after a core reset alone a word written at epoch 5 looks three ticks old.
      - serious
      - After every core reset the slice clears all nine macros in parallel for 128 cycles; events are ignored and register accesses wait meanwhile. The macro models start with non-zero contents.
-     - ``ltm_slice_tb +test=reset``
+     - ``ltm_slice_tb +test=reset``: zero histograms and quantiles over random macro contents, events during reset and clear not counted, ``STATUS.init_busy`` read at once, a ``HIST_ADDR`` write and a ``QUANTILE`` read held to the end of the clear, and a sample on every queue carrying p99 0; ``ltm_top_tb +test=core_reset``
    * - S5
      - Bank 0 takes one event every clock, so no update slot is ever idle and the refresh that the walker asks for is never issued. A stopped queue's counts come back after eight ticks.
      - serious
      - Walkers write lagging words back through the idle write port of the macro, four edges after their read, cancelled when an update of that word is in flight or reads it at that edge.
-     - ``ltm_slice_tb +test=decay``
+     - ``ltm_slice_tb +test=refresh``: stopped queues under one event per bank per clock with alternating macros for nine ticks, read after the eighth and the ninth
 
 Review of the changed plan
 --------------------------
@@ -134,12 +134,12 @@ reviewed again against the requirements.
      - Sojourns below 1 us all fall in word 0. With the macro chosen by ``bucket[2]`` alone, every bank reads macro 0 in every cycle at the peak rate, so every walker stops, quantiles freeze and untouched words of macro 0 alias after eight ticks.
      - serious
      - The macro is chosen by ``bucket[2] ^ queue[2]``. A single hot queue can still stop its bank's walker, which is stated and counted in ``WALK_OVERDUE``. A forced register read pre-empts the queue head.
-     - ``ltm_slice_tb +test=starve``, ``ltm_slice_tb +test=workload`` (short sojourns)
+     - ``ltm_slice_tb +test=refresh``: sojourns below 1 us at one event per bank per clock over four ticks, with ``WALK_OVERDUE`` 0; ``ltm_slice_tb +test=decay``: one hot macro stops its walker, counted, and forced register reads pre-empt the queue head
    * - C2
      - An update whose read was suppressed (it forwards from the write at that edge) leaves the macro's read port idle. A walker reads there and schedules a write-back for the edge at which that update writes, so two writes meet on one port. Separately, a write-back and an update read of the same word at one edge had two conflicting rules.
      - serious
      - The second read path may use a macro only when no update was issued to it, read or not. A pending write-back is cancelled when an update reads its word at that edge, and the update reads normally.
-     - ``ltm_slice_tb +test=forward``
+     - ``ltm_slice_tb +test=refresh``: in every bank, an update of the word that the walker reads 1, 2 or 3 edges before the read or 4 edges after it; ``ltm_slice_tb +test=forward``
    * - C3
      - The core side of the register port, reset only by ``reg_rst_n``, had no register for the access on the bus. After ``reg_rst_n`` alone a late response answers the next access, and after ``rst_n`` alone the port waits for a response that the stations have lost.
      - serious
@@ -154,7 +154,7 @@ reviewed again against the requirements.
      - At a collision queue depth of 12 to 16 the 16-cycle windows for decay order and register-read freshness are too short.
      - minor
      - The windows are stated as 8 + ``COLLISION_DEPTH`` cycles.
-     - ``ltm_slice_tb +test=decay``
+     - ``ltm_slice_tb +test=refresh``: updates in every cycle across a tick, against the 12-cycle window; ``ltm_slice_tb +test=workload``: reads in flight include every event 12 cycles before the ``HIST_ADDR`` write
    * - C6
      - The plan still described the refresh through the update loop, and claimed that register reads keep counts exact though they do not write back.
      - minor
@@ -169,27 +169,27 @@ reviewed again against the requirements.
      - A station count that includes a slice masked in ``ARB_MASK`` gives the unmasked slice behind it two thirds of a share.
      - minor
      - Counts include only unmasked slices with postcards.
-     - ``ltm_top_tb +test=fairness``
+     - ``ltm_top_tb +test=fairness``: masked slice 4 saturated beside slices 0 and 3, which share equally
    * - C9
      - Clearing ``EXPORT_CTRL`` while a beat is held would withdraw ``exp_tvalid``, which AXI4-Stream forbids.
      - minor
      - The enable stops only new beats.
-     - ``ltm_top_tb +test=backpressure``
+     - ``ltm_top_tb +test=backpressure``: ``EXPORT_CTRL`` cleared while a beat is held, which stays until taken
    * - C10
      - ``TS_DELAY``, the reset latency to each slice, and the tick latency were left to the RTL, so the bench had no number to check.
      - minor
      - The numbers are stated in the specification (Top, Time and decay).
-     - ``ltm_top_tb +test=latency``, ``ltm_top_tb +test=decay``
+     - ``ltm_top_tb +test=latency``: ``TS_DELAY`` in every postcard; ``ltm_top_tb +test=decay``: the first tick 8,192 cycles after the write and one halving in every slice. The reset latency to each slice is not checked on its own.
    * - C11
      - The error rules contradicted each other, and a request held through a register domain reset had no stated outcome.
      - minor
-     - One rule for ``reg_error`` with its three cases; a held request is a new access after the reset.
-     - ``ltm_top_tb +test=reg_reset``
+     - One rule for ``reg_error`` with its three cases. A request held high through a register domain reset is not carried out, and the port waits for ``reg_req`` to fall before it takes a new one.
+     - ``ltm_top_tb +test=registers``: unmapped addresses and read-only writes; ``ltm_top_tb +test=reg_reset``: cut-off accesses and a request held through the reset
    * - C12
      - Whether a pop frees an entry for writes at the same edge, and the width of the slice counters, were unstated.
      - minor
      - A pop frees its entry at the same edge; slice counters are 32 bits and wrap.
-     - ``ltm_slice_tb +test=imbalance``
+     - ``ltm_slice_tb +test=forward``: four lanes into bank 2, where lane 0 is taken in every cycle, so a pop frees its entry at the same edge. Counter wrap is not tested.
    * - C13
      - A slice input budget without a minimum sets the hold arrival equal to the setup arrival, so slice hold checks at its ports prove nothing.
      - minor

@@ -2,7 +2,7 @@
 
 module ltm_slice_tb;
 
-  localparam int EVENT_RECORDS = 65536;
+  localparam int EVENT_RECORDS = 131072;
   localparam int REGISTER_RECORDS = 16384;
   localparam int CARD_RECORDS = 32768;
   localparam int ERROR_LIMIT = 10;
@@ -85,6 +85,7 @@ module ltm_slice_tb;
   logic [127:0] cards [CARD_RECORDS];
   string test_name = "";
   real period_ns = 0.0;
+  int unsigned read_window = 0;
 
   // Run state
   int unsigned edge_number = 0;
@@ -251,6 +252,11 @@ module ltm_slice_tb;
     end
     slice_id = operations[0][66:64];
     watchdog = operations[0][63:32];
+    read_window = 32'(operations[0][27:0]);
+    if (read_window == 0 || read_window > 32) begin
+      $display("BENCH FAIL %s: the case files give no usable read window", test_name);
+      $finish;
+    end
     operation_index = 1;
     forever begin
       #(period_ns / 2.0) clk = ~clk;
@@ -334,7 +340,7 @@ module ltm_slice_tb;
       fly_low[counter] = shadow[base + counter];
     end
     for (int slot = 0; slot < 32; slot++) begin
-      if (ring_edge[slot] + 16 > next_edge && ring_edge[slot] <= next_edge) begin
+      if (ring_edge[slot] + read_window > next_edge && ring_edge[slot] <= next_edge) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (ring[slot][lane] >= int'(base) && ring[slot][lane] < int'(base) + 4) begin
             fly_low[ring[slot][lane] - int'(base)]--;

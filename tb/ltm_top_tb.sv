@@ -199,6 +199,7 @@ module ltm_top_tb;
   bit ready_low = 1'b0;
   longint workload_base = 0;
   int workload_cycles = 0;
+  int workload_frozen = 0;
   int hammer_queue = 0;
   bit injection_valid [SLICES][LANES];
   int injection_queue [SLICES][LANES];
@@ -323,7 +324,7 @@ module ltm_top_tb;
           for (int l = 0; l < LANES; l++) begin
             r = mix((32'(s) << 24) | (32'(t) << 2) | 32'(l));
             bank = int'((l + t + s) % 4);
-            if (t < workload_cycles / 2) group = int'(r[4:0]);
+            if (t < workload_frozen) group = int'(r[4:0]);
             else group = int'((r >> 5) % 28);
             put_event(s, l, group * 4 + bank, int'(r[31:24]));
           end
@@ -897,7 +898,9 @@ module ltm_top_tb;
     real total;
     watchdog_ns = 60000.0;
     $readmemh("tests/cases/top_workload.hex", cases);
-    workload_cycles = int'(cases[0]);
+    workload_cycles = int'(cases[0][31:0]);
+    workload_frozen = int'(cases[0][63:32]);
+    if (workload_frozen <= 0 || workload_frozen >= workload_cycles) fail("bench: the workload case has no frozen phase");
     count = int'(cases[1]);
     calibrate();
     wait_export_idle();
@@ -914,7 +917,7 @@ module ltm_top_tb;
         for (int s = 0; s < SLICES; s++) mode[s] = IDLE;
       end
       begin
-        wait_until(workload_base + workload_cycles / 2 + 64);
+        wait_until(workload_base + workload_frozen + 64);
         for (int i = 0; i < count; i++) begin
           if (cases[i + 2][83:80] == 4'h1) check_word(cases[i + 2], "histogram read under the workload");
         end
@@ -935,8 +938,41 @@ module ltm_top_tb;
     for (int i = 0; i < count; i++) begin
       if (cases[i + 2][83:80] == 4'h0) check_word(cases[i + 2], "histogram after the workload");
     end
+
+    // Four events a clock into one bank of every slice, so each bank's queue drops several at a time
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          for (int l = 0; l < LANES; l++) inject(s, l, 4 * (8 + c) + b, 12);
+        end
+        send_injections();
+      end
+      wait_cycles(20);
+    end
+    wait_cycles(40);
     flush_postcards();
-    check_counters("after the workload");
+    check_counters("after the workload and the collision bursts");
+  endtask
+
+  // A QUANTILE read of one slice, timed from reg_req rising to reg_ack rising against the stated bound: two reg_clk
+  // periods each way, one more for the phase of reg_clk, 14 core cycles on the spine and 8 in the slice
+  localparam real QUANTILE_READ_NS = 5.0 * 5.0 + 22.0 * 0.888;
+  localparam int STREAM_CYCLES = 2000;
+  longint stream_picks = 0;
+  longint stream_exported = 0;
+  real slowest_quantile_ns = 0.0;
+
+  task automatic timed_quantile_read(int s, logic [7:0] queue);
+    logic [31:0] value;
+    logic error;
+    real started;
+    reg_start(1'b0, slice_address(s, QUANTILE + {1'b0, queue[6:0]}), 32'h0);
+    started = $realtime;
+    reg_wait_ack(value, error);
+    if (error !== 1'b0) fail($sformatf("QUANTILE[%0d] of slice %0d refused", queue, s));
+    if ($realtime - started > slowest_quantile_ns) slowest_quantile_ns = $realtime - started;
+    if ($realtime - started > QUANTILE_READ_NS) fail($sformatf("QUANTILE[%0d] of slice %0d took %0.1f ns, bound %0.1f ns", queue, s, $realtime - started, QUANTILE_READ_NS));
+    reg_finish();
   endtask
 
   // Latency: lone postcards and bursts, each against the model and the stated latency
@@ -985,6 +1021,25 @@ module ltm_top_tb;
       if (expect_index[k] != expect_list[k].size()) fail($sformatf("slice %0d exported %0d of the %0d postcards of the model", k, expect_index[k], expect_list[k].size()));
     end
     if (latency_checked == 0) fail("no postcard latency was measured");
+
+    // Slice 0 alone samples every clock while its walkers rewrite the quantile table and the register port
+    // reads that table. Every postcard keeps the latency of a lone one, and none drops.
+    set_threshold(0, SATURATE_CLASS, 0);
+    for (int k = 0; k < 128; k++) p99_known[0][k] = -1;
+    stream_picks = picks[0];
+    stream_exported = exported[0];
+    exact_latency = 1'b1;
+    mode[0] = SATURATE;
+    fork
+      wait_cycles(STREAM_CYCLES);
+      for (int k = 0; k < 24; k++) timed_quantile_read(0, 8'(5 * k));
+    join
+    mode[0] = IDLE;
+    wait_export_idle();
+    exact_latency = 1'b0;
+    $display("slowest QUANTILE read during the stream %0.1f ns", slowest_quantile_ns);
+    if (picks[0] - stream_picks < STREAM_CYCLES) fail($sformatf("bench: slice 0 took %0d samples in %0d cycles", picks[0] - stream_picks, STREAM_CYCLES));
+    if (exported[0] - stream_exported != picks[0] - stream_picks) fail($sformatf("slice 0 exported %0d of %0d postcards of its saturated stream", exported[0] - stream_exported, picks[0] - stream_picks));
     $display("FIGURE postcard_latency_cycles %0d", worst_latency);
     check_counters("after the latency test");
   endtask
@@ -1039,8 +1094,8 @@ module ltm_top_tb;
   endtask
 
   task automatic run_fairness();
-    longint start;
     longint seen;
+    longint lone_sent [6];
     longint held_before;
     watchdog_ns = 40000.0;
     calibrate();
@@ -1050,26 +1105,31 @@ module ltm_top_tb;
     saturate_phase(8'h22, "column 1", 256);
     saturate_phase(8'h8C, "slices 2, 3 and 7", 256);
 
-    // A slice with a single postcard among two saturated ones
+    // Lone postcards of slice 0 among two saturated slices, sent at every phase of station 1's turn
     mode[1] = SATURATE;
     mode[5] = SATURATE;
     wait_cycles(80);
     log_slice.delete();
     log_cycle.delete();
     log_on = 1'b1;
-    start = cycle;
-    inject(0, 2, 100, CALIBRATE_PAYLOAD);
-    send_injections();
-    wait_cycles(200);
+    for (int n = 0; n < 6; n++) begin
+      inject(0, (2 + n) % 4, 100, CALIBRATE_PAYLOAD);
+      send_injections();
+      lone_sent[n] = cycle;
+      wait_cycles(70 + n);
+    end
+    wait_cycles(100);
     log_on = 1'b0;
     mode[1] = IDLE;
     mode[5] = IDLE;
-    seen = -1;
+    seen = 0;
     for (int i = 0; i < log_slice.size(); i++) begin
-      if (log_slice[i] == 0) seen = log_cycle[i];
+      if (log_slice[i] == 0) begin
+        if (seen < 6 && log_cycle[i] - lone_sent[seen] > 64) fail($sformatf("lone postcard %0d of slice 0 took %0d cycles among saturated slices", seen, log_cycle[i] - lone_sent[seen]));
+        seen++;
+      end
     end
-    if (seen < 0) fail("the lone postcard of slice 0 was not exported while slices 1 and 5 saturated");
-    else if (seen - start > 64) fail($sformatf("the lone postcard of slice 0 took %0d cycles among saturated slices", seen - start));
+    if (seen != 6) fail($sformatf("%0d of 6 lone postcards of slice 0 exported while slices 1 and 5 saturated", seen));
     for (int i = log_slice.size() - 1; i >= 0; i--) begin
       if (log_slice[i] == 0) begin
         log_slice.delete(i);
@@ -1092,6 +1152,25 @@ module ltm_top_tb;
     write_ok(top_address(ARB_MASK), 32'hFF);
     wait_export_idle();
     if (exported[2] - held_before != 4) fail($sformatf("slice 2 released %0d held postcards, its FIFO holds 4", exported[2] - held_before));
+
+    // A masked slice is not counted among the busy ones: slices 0 and 3 share equally beside masked slice 4
+    write_ok(top_address(ARB_MASK), 32'hEF);
+    mode[0] = SATURATE;
+    mode[3] = SATURATE;
+    mode[4] = SATURATE;
+    wait_cycles(80);
+    log_slice.delete();
+    log_cycle.delete();
+    log_on = 1'b1;
+    wait_cycles(256);
+    log_on = 1'b0;
+    mode[0] = IDLE;
+    mode[3] = IDLE;
+    mode[4] = IDLE;
+    check_shares(8'h09, "slices 0 and 3 beside masked slice 4");
+    wait_export_idle();
+    write_ok(top_address(ARB_MASK), 32'hFF);
+    wait_export_idle();
 
     flush_postcards();
     check_counters("after the fairness test");
@@ -1320,11 +1399,11 @@ module ltm_top_tb;
     after_core_reset();
     wait_cycles(200);
 
-    // Reset while a slow histogram read is in the core
+    // Reset while a slow histogram read is in the core (word 3 of queue 20 is in the hammered macro)
     mode[0] = HAMMER;
     hammer_queue = 16;
     wait_cycles(50);
-    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd20, 3'd2});
+    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd20, 3'd3});
     #10.0;
     core_reset_on();
     hold_core_reset(30.0, 1'b1);
@@ -1420,8 +1499,9 @@ module ltm_top_tb;
     ready_percent = 80;
     wait_cycles(200);
 
-    // A slow histogram read is in the core when the register domain resets
-    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd12, 3'd4});
+    // A slow histogram read is in the core when the register domain resets. Word 5 of queue 12 sits in macro 0 of
+    // bank 0, which the hammer updates every cycle, so the read waits 32 cycles and then takes an update slot.
+    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd12, 3'd5});
     repeat (2) @(posedge reg_clk);
     reg_reset_pulse(4);
     reg_start(1'b1, slice_address(3, HIST_ADDR), 32'h2A7);
@@ -1429,7 +1509,7 @@ module ltm_top_tb;
     if (error !== 1'b0) fail("write in the first cycle after a register reset refused");
     reg_finish();
     read_check(slice_address(3, HIST_ADDR), 32'h2A7, 32'h3FF, "HIST_ADDR written in the first cycle after a register reset");
-    read_check(slice_address(0, HIST_ADDR), {22'b0, 7'd12, 3'd4}, 32'h3FF, "HIST_ADDR of the read cut off by the register reset");
+    read_check(slice_address(0, HIST_ADDR), {22'b0, 7'd12, 3'd5}, 32'h3FF, "HIST_ADDR of the read cut off by the register reset");
 
     // Reset with the acknowledge high
     reg_start(1'b0, top_address(TOP_ID), 32'h0);
@@ -1470,9 +1550,12 @@ module ltm_top_tb;
     repeat (2) @(posedge reg_clk);
     read_check(slice_address(4, HIST_ADDR), 32'h1C3, 32'h3FF, "HIST_ADDR after a write held through a register reset");
 
-    // A second slow read cut off, then a read that must not take its response
-    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd28, 3'd6});
-    repeat (3) @(posedge reg_clk);
+    // A second slow read cut off as soon as the core has taken it, by a reset of the minimum length, then a read
+    // in the first register cycle after it. That read reaches the core while slice 0 still holds the slow one,
+    // so it must wait for the old response and not take it.
+    reg_start(1'b1, slice_address(0, HIST_ADDR), {22'b0, 7'd28, 3'd7});
+    @(posedge reg_clk);
+    #2.6;
     reg_reset_pulse(3);
     read_check(slice_address(5, SLICE_ID), 32'h5, 32'h7, "SLICE_ID read after a cut-off histogram read");
 
@@ -1525,6 +1608,18 @@ module ltm_top_tb;
     for (int n = 1; n <= 4; n++) begin
       if (beat_sizes[n] == 0) fail($sformatf("no beat of %0d postcards under back-pressure", n));
     end
+
+    // Export disabled while a beat is presented and not taken: the monitor holds the beat to its value until it
+    // is taken, and no beat follows it
+    ready_low = 1'b1;
+    inject(1, 0, 104, CALIBRATE_PAYLOAD);
+    send_injections();
+    wait_cycles(30);
+    if (exp_tvalid !== 1'b1) fail("bench: no beat presented under the stall");
+    write_ok(top_address(EXPORT_CTRL), 32'h0);
+    if (exp_tvalid !== 1'b1) fail("the presented beat was withdrawn when the export was disabled");
+    ready_low = 1'b0;
+    wait_cycles(4);
 
     // Export disabled: postcards wait in the top and the FIFOs
     write_ok(top_address(EXPORT_CTRL), 32'h0);
@@ -1596,6 +1691,7 @@ module ltm_top_tb;
       end
     end
     if (tick < 0) fail($sformatf("no decay tick within %0d cycles of writing DECAY_INTERVAL", cycle - written));
+    else if (tick < written + 8192) fail($sformatf("a decay tick came within %0d cycles of writing DECAY_INTERVAL = 5, which acts as 8,192", tick - written));
     $display("first decay tick between cycles %0d and %0d", last_before, tick);
 
     // Every slice halved once

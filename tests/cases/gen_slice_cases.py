@@ -12,10 +12,13 @@ sys.path.insert(0, str(ROOT / "model"))
 import ltm_model as m  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
+OUT = HERE
 SCRIPT = "tests/cases/gen_slice_cases.py"
 SETTLE = 4000
 QUIET_BEFORE = 40
 DEFAULT_LIMIT = 16
+# Register accesses issued early in the memory clear wait at least this long
+CLEAR_WAIT = 80
 
 # Register stream operations
 END, CONFIG, WAIT, WRITE, READ_MASK, READ_RANGE, READ_PAIR, HIST_FLY, ACC_ZERO, ACC_EQUAL, ACC_GE, FIGURE, BEFORE = range(13)
@@ -309,17 +312,17 @@ class Case:
             value |= record["counted"] << 164 | record["payload"]
             lines.append(f"{value:052x}\n")
         lines.append(f"{(0xFFFFF << 188 | 0x8 << 168):052x}\n")
-        (HERE / f"slice_{self.name}_events.hex").write_text("".join(lines))
+        (OUT / f"slice_{self.name}_events.hex").write_text("".join(lines))
 
     def write_registers(self, header):
         watchdog = self.latest + self.end + 1000
-        lines = [header, Op(CONFIG, a=self.slice_id, b=watchdog).encode() + "\n"]
+        lines = [header, Op(CONFIG, a=self.slice_id, b=watchdog, c=m.TICK_WINDOW).encode() + "\n"]
         for group in self.groups:
             if group.edge is not None:
                 lines.append(Op(WAIT, a=group.edge, c=int(group.strict)).encode() + "\n")
             lines.extend(op.encode() + "\n" for op in group.ops)
         lines.append(Op(END).encode() + "\n")
-        (HERE / f"slice_{self.name}_regs.hex").write_text("".join(lines))
+        (OUT / f"slice_{self.name}_regs.hex").write_text("".join(lines))
 
     def write_cards(self, header):
         records = []
@@ -338,7 +341,7 @@ class Case:
         lines = [header]
         lines.extend(f"{edge << 108 | (repeat - 1) << 94 | body:032x}\n" for edge, repeat, body in records)
         lines.append(f"{0xFFFFF << 108:032x}\n")
-        (HERE / f"slice_{self.name}_cards.hex").write_text("".join(lines))
+        (OUT / f"slice_{self.name}_cards.hex").write_text("".join(lines))
 
     def summary(self):
         cards = sum(1 for sample in self.model.samples if self.model.emitted(sample)[0])
@@ -730,10 +733,12 @@ def reset():
     # value, and a histogram read that waits for the clear to end
     values = [read_value(m.STATUS, 0x1, 0x3), read(m.SLICE_ID), read(m.CTRL)]
     values += [read(m.HIST_ADDR), read(m.HIST_DATA0), read(m.HIST_DATA1)]
+    waiting = hist_check(127, 7)
+    waiting[0].limit = m.CLEAR_CYCLES + m.HIST_READ_CYCLES
+    waiting[0].c = CLEAR_WAIT
+    values += waiting
     values += [read(m.THRESHOLD + number) for number in range(m.CLASSES)]
     values += counters_check([read_value(m.WALK_OVERDUE, 0), read_value(m.REFRESHES, 0)])
-    values += hist_check(127, 7)
-    values[-3].limit = m.CLEAR_CYCLES + m.HIST_READ_CYCLES
     values += [read_value(m.STATUS, 0x0, 0x3)]
     case.registers(values, at=after, strict=True)
     ready_at = case.registers(case.program_thresholds(sampling)) + 10
@@ -745,8 +750,9 @@ def reset():
     ready_at = case.registers(values, at=ready_at + 50) + 10
     case.sustained(ready_at, 1500, sample_share=0.1)
 
-    # A second reset in mid-traffic, then an access and events from the first cycle after the clear
-    second = ready_at + 1600
+    # A second reset in mid-traffic, once the walkers have written queue 127's entry, then an access and events
+    # from the first cycle after the clear
+    second = ready_at + 1500 + SETTLE
     for edge in range(second + 300, second + 420, 3):
         case.ready(edge, edge + 2, False)
     case.ready(second + 395, second + 410, False)
@@ -754,16 +760,33 @@ def reset():
     case.sustained(second, clear_end - 1 - second, sample_share=0.1)
     case.thresholds = [0xFFFFFF] * 8
     after = case.reset(second + 400)
-    case.registers([read_value(m.STATUS, 0x1, 0x3, quiet=False)], at=after, strict=True)
-    ops = [quantile_check(5), read(m.SLICE_ID)] + case.program_thresholds(sampling)
+    # Walkers held and thresholds written during the clear, and a QUANTILE read waits for its end
+    ops = [read_value(m.STATUS, 0x1, 0x3), write(m.CTRL, m.CTRL_HIST_EN | m.CTRL_POSTCARD_EN)]
+    ops += case.program_thresholds(sampling)
+    ops.append(read_value(m.QUANTILE + 5, 0, 0x1FFFFF, limit=m.CLEAR_CYCLES + m.QUANTILE_READ_CYCLES))
+    ops[-1].c = CLEAR_WAIT
+    for op in ops:
+        op.quiet = False
+    case.registers(ops, at=after, strict=True)
+
+    # Events whose count the clear's end leaves open go to one queue, whose quantiles are then not checked
+    uncertain = 126
+    for edge in range(clear_end - 1, clear_end + 5):
+        case.event(edge, uncertain, rand.randrange(20))
+
+    # The p99 copy was cleared with the table and nothing has written it since, so a sample on every queue
+    # carries p99 0
+    stream = clear_end + 8
+    for queue in range(m.QUEUES):
+        if queue != uncertain:
+            case.event(stream + queue, queue, 28, traffic_class=7)
+    ops = [quantile_check(5), read(m.SLICE_ID), write(m.CTRL, 0x7)]
     ops[0].limit = 32
     for op in ops:
         op.quiet = False
-    ready_at = case.registers(ops, at=clear_end + 1, strict=True) + 10
-    # Events whose count the clear's end leaves open go to one queue, whose quantiles are then not checked
-    uncertain = 126
-    for edge in range(clear_end - 1, ready_at):
-        case.event(edge, uncertain if edge <= clear_end + 4 else rand.randrange(m.QUEUES), rand.randrange(20))
+    ready_at = case.registers(ops, at=stream + m.QUEUES + 10) + 10
+    for edge in range(stream + m.QUEUES, ready_at):
+        case.event(edge, rand.randrange(m.QUEUES - 1), rand.randrange(20))
     case.event(ready_at, 11, 28, traffic_class=7)
     case.sustained(ready_at + 1, 2000, sample_share=0.1)
     stop = ready_at + 2001
@@ -924,11 +947,134 @@ def postcard():
     return case
 
 
-RUNS = (workload, imbalance, forward, decay, stale, reset, quantile, postcard)
+def refresh():
+    """Walker write-backs next to updates of the same word, and stopped queues under the sustained rate."""
+    case = Case("refresh", slice_id=0, seed=19)
+    rand = case.random
+    begin = start(case, [write(m.CTRL, m.CTRL_HIST_EN | m.CTRL_POSTCARD_EN)])
+
+    # Every walker waits at word 0 of queue bank while a filler word of queue bank + 4 keeps macro 0 busy. At
+    # each free edge it reads its next macro 0 word (0, 2, 4, 6), which lags the tick, while an update of that
+    # word reads 1, 2 or 3 edges before it or 4 edges after it. The update's count must survive.
+    filler_first = begin + 40
+    tick = filler_first + 100
+    case.tick(tick)
+    case.registers([write(m.CTRL, 0x7, quiet=False)], at=tick + 40)
+    free_edges = [tick + 120 + 40 * number for number in range(4)]
+    offsets = (-1, -2, -3, 4)
+    filler_last = free_edges[-1] + 20
+    for bank in range(m.BANKS):
+        special = {}
+        for number, free in enumerate(free_edges):
+            special[free] = None
+            special[free + offsets[(bank + number) % 4]] = 8 * number + rand.randrange(4)
+        for edge in range(filler_first, filler_last):
+            if edge not in special:
+                case.event(edge, bank + 4, 4 + rand.randrange(4), lane=bank)
+            elif special[edge] is not None:
+                case.event(edge, bank, special[edge], lane=bank)
+    words = [(bank, word) for bank in range(m.BANKS) for word in (0, 2, 4, 6)]
+    words += [(bank + 4, 1) for bank in range(m.BANKS)]
+    checks = [read_value(m.WALK_OVERDUE, m.BANKS)]
+    for queue, word in words:
+        checks += hist_check(queue, word)
+    after = case.registers(checks + [write(m.WALK_OVERDUE, 0)], at=filler_last + 100)
+
+    # Two words of each stopped queue, one per macro, loaded while nothing else happens
+    stopped = [40 + bank for bank in range(m.BANKS)]
+    load = after + 100
+    longest = 0
+    for queue in stopped:
+        items = [(queue, number) for number in (8, 9, 10, 11, 20, 21, 22, 23) for _ in range(rand.randint(2500, 3500))]
+        rand.shuffle(items)
+        for offset, (_, number) in enumerate(items):
+            case.event(load + offset, queue, number, lane=m.bank_of(queue))
+        longest = max(longest, len(items))
+
+    # One event per bank per clock, each bank's macros alternating, for nine ticks. From the fifth tick on every
+    # sojourn is below 1 us (word 0), and queue[2] alone alternates the macro.
+    first = load + longest + 100
+    ticks = [first + 1000]
+    while len(ticks) < 9:
+        ticks.append(ticks[-1] + m.DECAY_INTERVAL_MIN + rand.randrange(64))
+    for edge in ticks:
+        case.tick(edge)
+    stop = ticks[-1] + 3000
+    for edge in range(first, stop):
+        lanes = list(range(m.LANES))
+        rand.shuffle(lanes)
+        macro = edge & 1
+        for bank, lane in enumerate(lanes):
+            if edge < ticks[4]:
+                queue = bank + 4 * rand.choice([number for number in range(32) if number != 10])
+                number = (rand.randrange(m.BUCKETS) & ~4) | (macro ^ ((queue >> 2) & 1)) << 2
+            else:
+                queue = bank + 4 * rand.choice([number for number in range(32) if number != 10 and number % 2 == macro])
+                number = rand.randrange(4)
+            case.event(edge, queue, number, lane=lane)
+
+    # The stopped words after eight ticks, during the traffic, and after nine
+    checks = []
+    for queue in stopped:
+        checks += hist_check(queue, 2, quiet=False) + hist_check(queue, 5, quiet=False)
+    case.registers(checks, at=ticks[7] + 4000)
+    checks = [read_value(m.WALK_OVERDUE, 0), read_range(m.REFRESHES, 1, 0xFFFFFFFF)]
+    for queue in stopped:
+        checks += hist_check(queue, 2) + hist_check(queue, 5)
+    case.registers(checks + counters_check(), at=stop + 100)
+    return case
+
+
+def saturate():
+    """Queues of over half a million events, so that p * N reaches the top bits of the walkers' thresholds."""
+    case = Case("saturate", slice_id=2, seed=20)
+    rand = case.random
+    begin = start(case, [read(m.CTRL)])
+
+    # Per bank: eighteen full counters, one partly full, a few events at the top, and 100 past saturation. N is
+    # then above 596,523, where 900 * N needs bit 29.
+    load = begin + 40
+    queues = [100 + bank for bank in range(m.BANKS)]
+    stop = load
+    for queue in queues:
+        full = sorted(rand.sample(range(1, 31), 19))
+        counts = {number: m.COUNTER_MAX for number in full[:18]}
+        counts[full[18]] = 10000 + rand.randrange(5000)
+        counts[31] = rand.randint(1, 600)
+        counts[full[0]] += 100
+        edge = load
+        sojourns = {number: rand.randint(*m.bucket_range(number)) for number in counts}
+        for number in sorted(counts, key=lambda item: rand.random()):
+            for _ in range(counts[number]):
+                case.event(edge, queue, sojourn=sojourns[number], traffic_class=0, port=queue & 63, lane=m.bank_of(queue))
+                edge += 1
+        stop = max(stop, edge)
+
+    checks = [quantile_check(queue) for queue in queues]
+    for queue in queues:
+        for word in range(m.WORDS_PER_QUEUE):
+            checks += hist_check(queue, word)
+    case.registers(checks + counters_check(), at=stop + SETTLE)
+    return case
+
+
+RUNS = (workload, imbalance, forward, decay, stale, reset, quantile, postcard, refresh, saturate)
 
 
 def main():
+    global OUT
+    chosen = sys.argv[1:]
+    if "--out" in chosen:
+        at = chosen.index("--out")
+        OUT = pathlib.Path(chosen[at + 1])
+        del chosen[at:at + 2]
+    unknown = set(chosen) - {run.__name__ for run in RUNS}
+    if unknown:
+        print(f"no such run: {', '.join(sorted(unknown))}")
+        return 2
     for run in RUNS:
+        if chosen and run.__name__ not in chosen:
+            continue
         case = run()
         case.build()
         case.write_files()
@@ -936,4 +1082,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -6,6 +6,7 @@ import random
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
+OUT = HERE
 sys.path.insert(0, str(HERE.parent.parent / "model"))
 
 import ltm_model as model  # noqa: E402
@@ -26,7 +27,8 @@ RANDOM_SOJOURN_MAX = 0xFFFE00
 CALIBRATE_QUEUE = 120
 
 # Workload
-WORKLOAD_CYCLES = 4096
+WORKLOAD_CYCLES = 16384
+WORKLOAD_FROZEN = 2048
 
 # Top registers
 TOP_REGISTERS = {
@@ -42,7 +44,7 @@ ACCESS_CODES = {"RW": 0, "RO": 1, "RW1C": 2, None: 3}
 
 
 def write(name, lines):
-    (HERE / name).write_text("\n".join([HEADER, *lines]) + "\n")
+    (OUT / name).write_text("\n".join([HEADER, *lines]) + "\n")
 
 
 def log_uniform(generator, high=RANDOM_SOJOURN_MAX):
@@ -127,29 +129,38 @@ def mix(value):
 # Workload
 
 def workload():
+    """Groups 28 to 31 (queues 112 to 127) take events only before WORKLOAD_FROZEN, so their words can be read back
+    exactly while the rest of the workload runs."""
     histograms = [model.Histograms() for _ in range(SLICES)]
     calibrated(histograms)
-    half = None
+    frozen = None
     for t in range(WORKLOAD_CYCLES):
-        if t == WORKLOAD_CYCLES // 2:
-            half = [[row[:] for row in histogram.counts] for histogram in histograms]
+        if t == WORKLOAD_FROZEN:
+            frozen = [[row[:] for row in histogram.counts] for histogram in histograms]
         for s in range(SLICES):
             for lane in range(model.LANES):
                 value = mix((s << 24) | (t << 2) | lane)
                 bank = (lane + t + s) % 4
-                group = value & 31 if t < WORKLOAD_CYCLES // 2 else (value >> 5) % 28
+                group = value & 31 if t < WORKLOAD_FROZEN else (value >> 5) % 28
                 histograms[s].add(4 * group + bank, bucket_of(value >> 24))
     generator = random.Random(21)
-    lines = [f"{WORKLOAD_CYCLES:x}", ""]
+    lines = [f"{WORKLOAD_FROZEN:x}{WORKLOAD_CYCLES:08x}", ""]
+
+    # Under load: in every bank of every slice a word of each macro, odd and even
     for s in range(SLICES):
-        queue = generator.randrange(112, 128)
-        word = generator.randrange(8)
-        lines.append(word_line(1, s, queue, word, half[s][queue][4 * word:4 * word + 4]))
+        for bank in range(model.BANKS):
+            for parity in (0, 1):
+                queue = 112 + bank + 4 * generator.randrange(4)
+                word = 2 * generator.randrange(4) + parity
+                lines.append(word_line(1, s, queue, word, frozen[s][queue][4 * word:4 * word + 4]))
+
+    # After it: in every bank of every slice a queue of each value of queue[2]
     for s in range(SLICES):
-        for _ in range(3):
-            queue = generator.randrange(128)
-            word = generator.randrange(8)
-            lines.append(word_line(0, s, queue, word, histograms[s].word(queue, word)))
+        for bank in range(model.BANKS):
+            for half in (0, 1):
+                queue = bank + 4 * half + 8 * generator.randrange(14)
+                word = generator.randrange(8)
+                lines.append(word_line(0, s, queue, word, histograms[s].word(queue, word)))
     lines[1] = f"{len(lines) - 2:x}"
     write("top_workload.hex", lines)
 
@@ -344,13 +355,39 @@ def registers():
         generator.shuffle(items)
         for queue, payload in items:
             histograms[s].add(queue, bucket_of(payload))
-    write("top_registers_events.hex", script_lines(schedule(per_slice)))
+    events = schedule(per_slice)
+
+    # In every bank of every slice, updates of one word 1 to 6 cycles apart, with a word of the other macro
+    # in some of the gaps, so each update takes the result in flight from every distance of the bank loop
+    start = max(event[0] for event in events) + 20
+    for s in range(SLICES):
+        for bank in range(model.BANKS):
+            queue = 104 + bank
+            offset = start
+            for repeat in range(4):
+                for distance in range(1, 7):
+                    number = 8 + generator.randrange(4)
+                    events.append((offset, s, bank, queue, number))
+                    histograms[s].add(queue, number)
+                    if distance > 2 and (distance + repeat) % 2:
+                        number = 20 + generator.randrange(4)
+                        events.append((offset + 1, s, bank, queue, number))
+                        histograms[s].add(queue, number)
+                    offset += distance
+            checked.append((s, queue, 2))
+    write("top_registers_events.hex", script_lines(events))
     write("top_registers_words.hex", [f"{len(checked):x}"] + [word_line(0, s, q, w, histograms[s].word(q, w)) for s, q, w in checked])
     write("top_registers_quantiles.hex", ["2", quantile_line(1, 5, quantile_queues[5], histograms[5].counts[quantile_queues[5]]),
                                           quantile_line(2, 4, quantile_queues[4], histograms[4].counts[quantile_queues[4]])])
 
 
 def main():
+    global OUT
+    if sys.argv[1:2] == ["--out"] and len(sys.argv) == 3:
+        OUT = pathlib.Path(sys.argv[2])
+    elif len(sys.argv) > 1:
+        print(f"usage: {sys.argv[0]} [--out DIR]")
+        return 2
     write("top_payloads.hex", payload_lines())
     workload()
     latency()
