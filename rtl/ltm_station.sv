@@ -254,11 +254,20 @@ module ltm_station #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (arrive[i] && !grant[i]) begin
-        skid[i] <= in_data[i];
+  for (genvar i = 0; i < 3; i++) begin : g_skid
+    if (COLUMN == 0 && i == WEST) begin : g_none
+      // Station 0 has no chain from the west, so it keeps no entry for it.
+      assign skid[i] = 128'd0;
+    end else begin : g_entry
+      logic [127:0] entry;
+
+      always_ff @(posedge clk) begin
+        if (arrive[i] && !grant[i]) begin
+          entry <= in_data[i];
+        end
       end
+
+      assign skid[i] = entry;
     end
   end
 

@@ -2,10 +2,39 @@
 include = "signoff/ltm_top.limits.toml"
 design = "designs/ltm_top.json"
 
+# Modes: the crossing constraints of the register port hold in both
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm_top_func.sdc", "constraints/ltm_top_async.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ltm_top_shift.sdc", "constraints/ltm_top_async.sdc"]
+
+# Scan ports, the project's own budgets: in func the register domain's chain takes the register
+# port's budget and the other chains the event lanes'; in shift every port takes 30% of the period.
+[[timing.port]]
+name = ["scan_in[67]", "scan_out[67]"]
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [files]
-synth = "build/ltm_top/1_synth.v"
-odb = "build/ltm_top/6_final.odb"
-gds = "build/ltm_top/6_final.gds"
+synth = "build/ltm_top/results/asap7/ltm_top/base/1_2_yosys.v"
+odb = "build/ltm_top/results/asap7/ltm_top/base/6_final.odb"
+gds = "build/ltm_top/results/asap7/ltm_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -18,9 +47,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 # The slice's abstract views, written from its signed-off database
 [[macro]]
 name = "ltm_slice"
-lef = "build/ltm_slice/views/ltm_slice.lef"
-gds = "build/ltm_slice/6_final.gds"
-lib = { slow = "build/ltm_slice/views/ltm_slice_slow.lib", typical = "build/ltm_slice/views/ltm_slice_typical.lib", fast = "build/ltm_slice/views/ltm_slice_fast.lib" }
+lef = "build/views/ltm_slice.lef"
+gds = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.gds"
+lib = { slow = "build/views/ltm_slice_slow.lib", typical = "build/views/ltm_slice_typical.lib", fast = "build/views/ltm_slice_fast.lib" }
 
 # Power from the sustained workload's window alone
 [power]

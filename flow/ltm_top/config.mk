@@ -1,0 +1,74 @@
+# ltm_top on ASAP7, with the eight slices as hardened macros
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+VIEW_DIR ?= $(PROJECT_DIR)/build/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = ltm_top
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(VIEW_DIR)/ltm_slice.lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/ltm_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_fast.lib
+export GDS_ALLOW_EMPTY = ltm_slice
+
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis
+# The top's own units only. The slice's Liberty cell stands for ltm_slice, which the frontend then
+# reads as a black box.
+TOP_UNITS = ltm_top ltm_reg_port ltm_top_regs ltm_time_dist ltm_station ltm_packer ltm_sync
+export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TOP_FLOW_DIR)/synth.tcl
+export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/ltm_top_func.sdc
+export TOP_ASYNC_SDC = $(PROJECT_DIR)/constraints/ltm_top_async.sdc
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
+export SDC_FILE = $(TOP_FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^create_clock .*-name clk .*-period ([0-9.]+).*/\1/p' $(TOP_FUNC_SDC))
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Units keep their hierarchy, so the floorplan can find each station's and the head's cells.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+-include $(WORK_HOME)/floorplan.mk
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+# No rows in the channels between columns or in the west margin, whose width need not hold a
+# strap of each rail
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_PDN_TCL = $(TOP_FLOW_DIR)/m6_reservation.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/io_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
+export PLACE_DENSITY = 0.60
+
+# Timing-driven placement loses the region of every cell that its repair touches, which spread each
+# station over the whole spine, so placement is driven by wire length and timing is repaired after.
+export GPL_TIMING_DRIVEN = 0
+
+# Clock tree: port budgets follow the tree, so the SDC is read again before repair.
+# The slice's views so far come from its placed database, whose clock has no tree yet (a 1.8 ns
+# late path and a 390 fF pin), so the tree leaves the slices' insertion delay out until the
+# views come from the slice's own tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
