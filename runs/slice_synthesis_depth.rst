@@ -3,7 +3,7 @@ Slice synthesis at three collision-queue depths
 
 The first synthesis of ``ltm_slice`` was run at ``COLLISION_DEPTH`` of 4, 8
 and 16 to set the depth. Each run is the flow's synthesis step
-(``make slice-synth SLICE_DEPTH=N``) on the RTL of commit ``ec05f77``,
+(``make slice-synth COLLISION_DEPTH=N SLICE_VARIANT=depthN``) on the RTL of commit ``ec05f77``,
 with LVT and SLVT cells, an empty adder map and ``-noabc`` in the flow's
 settings, mapped at the slow corner for 888 ps. Counts are from
 ``synth_stat.txt`` and include ABC's buffers; the nine macros are counted

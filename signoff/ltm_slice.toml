@@ -2,10 +2,43 @@
 include = "signoff/ltm_slice.limits.toml"
 design = "designs/ltm_slice.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ltm_slice_shift.sdc"]
+
+# Slice port budgets, the project's own: each port takes 450 ps of the period outside the slice (see the
+# specification, Budgets); the scan ends take 4 ns of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports stand in the RTL with their outputs tied low until the flow stitches the chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement"
+
 [files]
-synth = "build/ltm_slice/1_synth.v"
-odb = "build/ltm_slice/6_final.odb"
-gds = "build/ltm_slice/6_final.gds"
+synth = "build/ltm_slice/results/asap7/ltm_slice/base/1_2_yosys.v"
+odb = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.odb"
+gds = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,99 @@
+# ltm_slice through the flow, in $(BUILD)/ltm_slice
+
+SLICE_DIR = $(BUILD)/ltm_slice
+SLICE_VARIANT = base
+SLICE_RESULTS = $(SLICE_DIR)/results/asap7/ltm_slice/$(SLICE_VARIANT)
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(SLICE_DIR)) FLOW_VARIANT=$(SLICE_VARIANT) \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+SLICE_RUN = $(SLICE_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(abspath $(2))
+SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_128x64.lef)
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+slice-synth:
+	$(SLICE_ORFS) synth
+
+# The outline is fixed at RTL freeze: run this only to size it again.
+slice-outline: slice-synth
+	$(PYTHON) flow/slice_outline.py $(SLICE_RESULTS)/1_2_yosys.v flow/ltm_slice/outline.mk --lef $(SLICE_LEFS)
+
+slice-floorplan:
+	$(SLICE_ORFS) floorplan
+
+slice-place:
+	$(SLICE_ORFS) place
+
+slice-cts:
+	$(SLICE_ORFS) cts
+
+slice-grt:
+	$(SLICE_ORFS) grt
+
+slice-route:
+	$(SLICE_ORFS) route
+
+slice-final:
+	$(SLICE_ORFS) finish
+
+# CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
+SLICE_CI_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-early
+
+.PHONY: slice-ci slice-ci-place slice-ci-checks $(SLICE_CI_CHECKS)
+slice-ci: slice-ci-place
+	$(MAKE) -j4 slice-ci-checks
+
+slice-ci-place:
+	$(SLICE_ORFS) 3_3_place_gp
+
+slice-ci-checks: $(SLICE_CI_CHECKS)
+
+slice-ci-func slice-ci-shift: slice-ci-%:
+	SLICE_ODB=$(abspath $(SLICE_CI_ODB)) SLICE_SDC=$(abspath $(or $(SLICE_CI_SDC),constraints/ltm_slice_$*.sdc)) \
+	  $(call SLICE_RUN,ci_$*,flow/ltm_slice/check_ci.tcl)
+
+slice-ci-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_CI_ODB) --config flow/ltm_slice/config.mk \
+	  --outline flow/ltm_slice/outline.mk
+
+slice-ci-early:
+	signoff run signoff/ltm_slice.toml --early $(SLICE_CI_ODB) --out $(BUILD)/signoff/slice_early
+
+# Setup at the slow corner on the newest database, or on SLICE_ODB
+SLICE_STAGES = 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+SLICE_LAST_ODB = $(lastword $(wildcard $(SLICE_STAGES:%=$(SLICE_RESULTS)/%.odb)))
+SLICE_ODB ?= $(SLICE_LAST_ODB)
+
+.PHONY: slice-timing slice-picture
+slice-timing:
+	SLICE_ODB=$(abspath $(SLICE_ODB)) SLICE_SDC=$(abspath constraints/ltm_slice_func.sdc) \
+	  $(call SLICE_RUN,timing_$(basename $(notdir $(SLICE_ODB))),flow/ltm_slice/report_timing.tcl)
+
+SLICE_PICTURE ?= runs/ltm_slice_place.png
+
+# The picture is cut to 16 colours, which keeps it near 100 kB.
+slice-picture:
+	rm -f $(SLICE_DIR)/picture.png
+	SLICE_ODB=$(abspath $(SLICE_ODB)) PICTURE_FILE=$(abspath $(SLICE_DIR)/picture.png) PICTURE_PIXELS=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ltm_slice/picture.tcl
+	convert $(SLICE_DIR)/picture.png -colors 16 PNG8:$(SLICE_PICTURE)
+
+# Views for the top from the newest slice database
+SLICE_VIEW_ODB = $(SLICE_LAST_ODB)
+SLICE_VIEW_DIR = $(BUILD)/views
+
+.PHONY: slice-views
+slice-views:
+	@test -n "$(SLICE_VIEW_ODB)" || (echo "slice-views: no slice database in $(SLICE_RESULTS)"; exit 1)
+	for view in lef slow typical fast; do \
+	  VIEW_ODB=$(abspath $(SLICE_VIEW_ODB)) VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) VIEW_CORNER=$$view \
+	    VIEW_SDC=$(abspath constraints/ltm_slice_views.sdc) \
+	    $(call SLICE_RUN,views_$$view,flow/views/slice_views.tcl) || exit 1; \
+	done
+	printf '%s\n' "ltm_slice views from $(SLICE_VIEW_ODB), written $$(date -u '+%Y-%m-%d %H:%M UTC')." \
+	  "Each Liberty view was written in a session with only its own corner loaded, from an SDC without" \
+	  "driving cell, load or derate. Clocks are ideal before the clock tree and propagated from it on, and" \
+	  "parasitics are estimated from placement until the routed database has its SPEF." \
+	  "The LEF blocks M1 to M5 and M6 over the whole slice except the two M6 bands reserved for the switch." \
+	  > $(SLICE_VIEW_DIR)/README.txt
