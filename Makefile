@@ -41,3 +41,34 @@ ci-top-bench: mutants-top
 
 ci-slice-bench: mutants-slice
 	$(MAKE) reset-x model-check cases-check
+
+# Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
+# sign-off of each level, then the project's own checks on the final databases
+.PHONY: signoff signoff-slice signoff-top own-checks handoff
+
+signoff: signoff-top
+	$(MAKE) own-checks
+
+signoff-slice: slice-final
+	$(MAKE) slice-views
+	signoff run signoff/ltm_slice.toml --out $(BUILD)/signoff/ltm_slice
+
+signoff-top: signoff-slice
+	$(MAKE) top-final
+	signoff run signoff/ltm_top.toml --out $(BUILD)/signoff/ltm_top
+
+own-checks:
+	$(MAKE) scan-flush-slice scan-flush-top flat-timing reset-x targets
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff
+
+handoff: slice-final top-final slice-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ltm_slice $(HANDOFF)/ltm_top
+	cp $(addprefix $(SLICE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/
+	cp $(BUILD)/views/ltm_slice.lef $(BUILD)/views/ltm_slice_*.lib $(HANDOFF)/ltm_slice/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_top/
+	cp $(TOP_VIEWS_OUT)/ltm_top.lef $(TOP_VIEWS_OUT)/ltm_top_*.lib $(HANDOFF)/ltm_top/
+	$(MAKE) scan-flush-top
+	cp $(BUILD)/scan_flush/top/summary.txt $(HANDOFF)/ltm_top/scan_chains.txt

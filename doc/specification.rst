@@ -14,7 +14,8 @@ document (*Saguaro-LTM interface*); this document describes how the
 design is built.
 
 The design is ASAP7 at 1.125 GHz (888 ps), eight copies of one hardened
-slice of about 24,000 cells and a top of about 10,000 cells.
+slice and a top. The plan estimated 24,000 cells a slice and 10,000 at the
+top; the first syntheses gave about 40,000 and 13,800 (see `Sizes`_).
 
 Slice
 -----
@@ -405,5 +406,17 @@ mW for the quantile table) and an estimated 15 mW of logic.
 Sizes
 -----
 
-The cell counts of the first synthesis and the collision queue depth that
-they gave are recorded in the run records.
+The slice's first synthesis gave 39,270 cells at a collision queue depth
+of 4, 40,374 at 8 and 41,901 at 16, so the depth is 4, the one nearest the
+plan's estimate of 24,000. The queues move the size little, and most of the
+slice is the 6,500 to 6,800 flip-flops of the bank pipelines, the walkers,
+the p99 copy and the register block. The run records give the counts and
+the rate under bank imbalance at each depth.
+
+The outline is sized from the synthesized netlist, with every flip-flop
+counted at its scan flip-flop's area: 5,593 um2 of cells and 2,608 um2 of
+macros at 52% give a core of 177.066 x 89.1 um and a die of 179.226 x
+91.26 um (1.96:1), with a 1.08 um margin all round. The top's die is then
+764.532 x 202.5 um, with 4.5 um channels between the slice columns, an
+11.9 um spine and a 30 um head region. The top's own logic synthesized to
+13,779 cells.
