@@ -12,6 +12,7 @@ all: ci
 include flow/ltm_slice/slice.mk
 include flow/ltm_top/top.mk
 include tests/tests.mk
+include tests/formal.mk
 include scripts/checks.mk
 include scripts/targets.mk
 
@@ -40,7 +41,7 @@ ci-flow: slice-ci
 ci-top-bench: mutants-top
 
 ci-slice-bench: mutants-slice
-	$(MAKE) reset-x model-check cases-check
+	$(MAKE) reset-x model-check cases-check formal
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
 # sign-off of each level, then the project's own checks on the final databases

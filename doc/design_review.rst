@@ -179,7 +179,7 @@ reviewed again against the requirements.
      - ``TS_DELAY``, the reset latency to each slice, and the tick latency were left to the RTL, so the bench had no number to check.
      - minor
      - The numbers are stated in the specification (Top, Time and decay).
-     - ``ltm_top_tb +test=latency``: ``TS_DELAY`` in every postcard; ``ltm_top_tb +test=decay``: the first tick 8,192 cycles after the write and one halving in every slice. The reset latency to each slice is not checked on its own.
+     - ``ltm_top_tb +test=latency``: ``TS_DELAY`` in every postcard; ``ltm_top_tb +test=decay``: the first tick 8,192 cycles after the write and one halving in every slice; ``ltm_top_tb +test=core_reset`` at two ``reg_clk`` phases: after five core resets, an event to every slice at edges 133 and 134 counted from the first edge that samples ``rst_n`` high, of which each slice's histogram and ``EVENTS`` hold only the second
    * - C11
      - The error rules contradicted each other, and a request held through a register domain reset had no stated outcome.
      - minor
@@ -189,7 +189,7 @@ reviewed again against the requirements.
      - Whether a pop frees an entry for writes at the same edge, and the width of the slice counters, were unstated.
      - minor
      - A pop frees its entry at the same edge; slice counters are 32 bits and wrap.
-     - ``ltm_slice_tb +test=forward``: four lanes into bank 2, where lane 0 is taken in every cycle, so a pop frees its entry at the same edge. Counter wrap is not tested.
+     - ``ltm_slice_tb +test=forward``: four lanes into bank 2, where lane 0 is taken in every cycle, so a pop frees its entry at the same edge; ``make formal``: a bounded check from any register state that every slice counter wraps from 0xFFFFFFFF to 0 and loses no increment behind its clock gate, which fails on a saturating counter and on a gate that closes early
    * - C13
      - A slice input budget without a minimum sets the hold arrival equal to the setup arrival, so slice hold checks at its ports prove nothing.
      - minor

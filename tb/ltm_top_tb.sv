@@ -817,14 +817,22 @@ module ltm_top_tb;
     end
   end
 
+  // Edge 0 is the first that samples rst_n high at the pin. Two synchronizer stages and four spine registers
+  // later every slice samples its own rst_n high at edge 6, and it counts events from 128 edges after that.
+  localparam int FIRST_COUNTED_EDGE = 134;
+  localparam int BOUNDARY_QUEUE = 104;
+  longint boundary_at = -1;
+
   task automatic core_reset_on();
     for (int s = 0; s < SLICES; s++) accepting[s] = 1'b0;
     export_hold_off = 1'b1;
     core_fall = cycle;
+    boundary_at = -1;
     rst_n = 1'b0;
   endtask
 
-  task automatic core_reset_off();
+  // Release away from the clock edge, with boundary events to every slice unless a register sweep follows
+  task automatic core_reset_off(bit boundary = 1'b1);
     wait_cycles(1);
     #0.29;
     rst_n = 1'b1;
@@ -832,6 +840,7 @@ module ltm_top_tb;
     core_fall = -1;
     core_rise = cycle;
     quiet_at = cycle + 120;
+    if (boundary) boundary_at = core_rise + FIRST_COUNTED_EDGE;
   endtask
 
   // Hold the core reset, checking reg_ack where no acknowledge may rise
@@ -844,7 +853,7 @@ module ltm_top_tb;
     end
   endtask
 
-  // Traffic stops before the memory clear ends, so that no event meets its end
+  // Traffic stops before the memory clear ends, so that only the boundary events meet its end
   longint quiet_at = -1;
 
   always @(posedge clk) begin
@@ -854,14 +863,35 @@ module ltm_top_tb;
     end
   end
 
-  // Events sent during reset and memory clear must leave no trace
+  // Boundary events: bucket 0 in the last ignored edge, bucket 1 in the first counted one, into word 0 of one queue
+  always @(posedge clk) begin
+    if (boundary_at >= 0 && cycle == boundary_at - 2) begin
+      for (int s = 0; s < SLICES; s++) inject(s, s % LANES, BOUNDARY_QUEUE + s, 0);
+    end
+    if (boundary_at >= 0 && cycle == boundary_at - 1) begin
+      for (int s = 0; s < SLICES; s++) inject(s, (s + 2) % LANES, BOUNDARY_QUEUE + s, 1);
+    end
+  end
+
+  // Events sent during reset and memory clear must leave no trace, and every slice counts from the same edge
   task automatic core_reset_settle();
+    string what;
     wait_until(core_rise + 200);
     quiet_at = -1;
     export_hold_off = 1'b0;
     for (int s = 0; s < SLICES; s++) accepting[s] = 1'b1;
-    read_check(slice_address(0, EVENTS), 32'h0, '1, "EVENTS of slice 0 after events during reset and clear");
-    read_check(slice_address(7, EVENTS), 32'h0, '1, "EVENTS of slice 7 after events during reset and clear");
+    if (boundary_at >= 0) begin
+      what = $sformatf("events at edges %0d and %0d after rst_n rose, only the second counted", FIRST_COUNTED_EDGE - 1, FIRST_COUNTED_EDGE);
+      for (int s = 0; s < SLICES; s++) begin
+        read_check(slice_address(s, EVENTS), 32'h1, '1, $sformatf("EVENTS of slice %0d after %s", s, what));
+        check_word({4'h0, 4'(s), 8'(BOUNDARY_QUEUE + s), 4'h0, 32'h0, 16'h1, 16'h0}, what);
+        events_expected[s] += 1;
+        touched[s][BOUNDARY_QUEUE + s] = 1'b1;
+      end
+    end else begin
+      read_check(slice_address(0, EVENTS), 32'h0, '1, "EVENTS of slice 0 after events during reset and clear");
+      read_check(slice_address(7, EVENTS), 32'h0, '1, "EVENTS of slice 7 after events during reset and clear");
+    end
     check_word({4'h0, 4'h1, 8'd100, 4'h1, 64'h0}, "word hit only during the memory clear");
   endtask
 
@@ -1362,7 +1392,7 @@ module ltm_top_tb;
     repeat (3) @(posedge reg_clk);
     reg_start(1'b0, slice_address(3, THRESHOLD + 8'd1), 32'h0);
     hold_core_reset(30.0, 1'b1);
-    core_reset_off();
+    core_reset_off(1'b0);
     reg_wait_ack(value, error);
     if (error !== 1'b0 || value !== 32'hFFFFFF) fail($sformatf("read started during core reset returns %h, error %b; expected the reset value", value, error));
     reg_finish();

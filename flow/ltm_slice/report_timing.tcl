@@ -13,7 +13,9 @@ if {$stage >= 4} {
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
 }
-if {$stage >= 5} {
+if {$stage >= 6} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$stage >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -3,7 +3,7 @@
 SLICE_DIR = $(BUILD)/ltm_slice
 SLICE_VARIANT = base
 SLICE_RESULTS = $(SLICE_DIR)/results/asap7/ltm_slice/$(SLICE_VARIANT)
-SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+SLICE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
   WORK_HOME=$(abspath $(SLICE_DIR)) FLOW_VARIANT=$(SLICE_VARIANT) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 SLICE_RUN = $(SLICE_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(abspath $(2))
@@ -30,8 +30,11 @@ slice-cts:
 slice-grt:
 	$(SLICE_ORFS) grt
 
+# Detailed routing is most of the run, so it takes more threads than the other stages.
+SLICE_ROUTE_CORES = 11
+
 slice-route:
-	$(SLICE_ORFS) route
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) route
 
 slice-final:
 	$(SLICE_ORFS) finish

@@ -5,6 +5,7 @@ VIEW_DIR ?= $(PROJECT_DIR)/build/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = ltm_top
+export NUM_CORES = 4
 
 # Libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -14,6 +15,8 @@ export ADDITIONAL_LEFS = $(VIEW_DIR)/ltm_slice.lef
 export ADDITIONAL_LIBS = $(VIEW_DIR)/ltm_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_fast.lib
+# For reports only: the flow itself repairs at the slow and fast corners
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_typical.lib
 export GDS_ALLOW_EMPTY = ltm_slice
 
 # DFFHQx4 has no scan twin.
@@ -60,11 +63,13 @@ export PLACE_DENSITY = 0.60
 # station over the whole spine, so placement is driven by wire length and timing is repaired after.
 export GPL_TIMING_DRIVEN = 0
 
-# Clock tree: port budgets follow the tree, so the SDC is read again before repair.
-# The slice's views so far come from its placed database, whose clock has no tree yet (a 1.8 ns
-# late path and a 390 fF pin), so the tree leaves the slices' insertion delay out until the
-# views come from the slice's own tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# Clock tree
+# The slice views come from the slice's own tree, so the tree builder counts each slice's internal
+# latency from its Liberty view when it balances the top's registers against the slices' clock pins.
+# Port budgets follow the tree, so the SDC is read again before repair.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -72,3 +77,6 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

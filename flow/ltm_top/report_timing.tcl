@@ -1,29 +1,41 @@
-# Setup and hold at the slow corner on a top database, in the functional mode as sign-off reads it
+# Setup and hold at one corner (TOP_CORNER, slow by default) on a top database, in the functional mode
+# as sign-off reads it
+set corner slow
+if {[info exists ::env(TOP_CORNER)] && $::env(TOP_CORNER) ne ""} {
+  set corner $::env(TOP_CORNER)
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(SLOW_LIB_FILES) {
+foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(TOP_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics by stage. Once the tree is built, the port delays count from its mean arrival.
+# Parasitics by stage. Once the tree is built, its wires are taken as M5, as the flow does, and the
+# port delays count from its mean arrival.
 regexp {^(\d)} [file tail $::env(TOP_ODB)] -> stage
-if {$stage >= 5} {
+set spef [file rootname $::env(TOP_ODB)].spef
+if {$stage >= 4} {
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+}
+if {$stage >= 6 && [file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
-if {$stage >= 4} {
-  set ::clock_tree_built 1
-}
 read_sdc $::env(TOP_FUNC_SDC)
 read_sdc $::env(TOP_ASYNC_SDC)
 
-puts "timing: [file tail $::env(TOP_ODB)], func, slow corner"
+puts "timing: [file tail $::env(TOP_ODB)], func, $corner corner"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
 puts "timing: [sta::endpoint_violation_count max] failing setup endpoints"
+puts "timing: [sta::endpoint_violation_count min] failing hold endpoints"
 
 # Worst path into each unit and into the slices
 foreach {unit pattern} {
@@ -55,6 +67,30 @@ foreach {interface ports} {
   if {$path ne ""} {
     puts [format "timing: %-14s worst slack %7.1f ps to %s" $interface [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Clock arrival at the top's registers by unit, and at the slices' clock pins, midway between early
+# and late, as sign-off's port budgets take it
+if {$stage >= 4} {
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set arrivals {}
+    dict for {pin corners} $pins {
+      set name [get_full_name $pin]
+      if {[regexp {^g_station\[(\d)\]} $name -> column]} {
+        set group "station $column"
+      } elseif {[regexp {^g_slice} $name]} {
+        set group "slice pins"
+      } elseif {![regexp {^(u_[a-z_]+)/} $name -> group]} {
+        set group other
+      }
+      dict lappend arrivals $group [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    dict for {group times} $arrivals {
+      set times [lsort -real $times]
+      puts [format "clock: %-8s %-14s %5d pins, arrival %6.1f to %6.1f ps, mean %6.1f ps" $clock $group \
+        [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
   }
 }
 

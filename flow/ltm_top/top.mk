@@ -3,12 +3,14 @@
 TOP_DIR = $(BUILD)/ltm_top
 TOP_VIEWS ?= $(BUILD)/views
 TOP_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/base
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_top/config.mk) \
+TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_top/config.mk) \
   WORK_HOME=$(abspath $(TOP_DIR)) VIEW_DIR=$(abspath $(TOP_VIEWS)) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
-TOP_SLICE_VIEWS = $(TOP_VIEWS)/ltm_slice.lef $(TOP_VIEWS)/ltm_slice_slow.lib $(TOP_VIEWS)/ltm_slice_fast.lib
+TOP_SLICE_VIEWS = $(TOP_VIEWS)/ltm_slice.lef $(TOP_VIEWS)/ltm_slice_slow.lib $(TOP_VIEWS)/ltm_slice_typical.lib \
+  $(TOP_VIEWS)/ltm_slice_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-ci top-early top-timing top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci top-early top-timing top-picture \
+  top-route-picture
 
 top-synth: $(TOP_SLICE_VIEWS)
 	$(TOP_ORFS) synth
@@ -29,6 +31,9 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
+top-final: top-route
+	$(TOP_ORFS) finish
+
 # Constraints of every mode on the placed top
 top-early: top-place
 	signoff run signoff/ltm_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/top_early
@@ -37,12 +42,14 @@ top-early: top-place
 top-ci: top-synth
 	signoff run signoff/ltm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/top_ci
 
-# Setup and hold at the slow corner on the newest top database, or on TOP_ODB
+# Setup and hold at the slow corner, or at TOP_CORNER, on the newest top database or on TOP_ODB
 TOP_LAST_ODB = $(lastword $(sort $(wildcard $(TOP_RESULTS)/[2-6]_[a-z]*.odb)))
 TOP_ODB ?= $(TOP_LAST_ODB)
+TOP_CORNER ?= slow
 
 top-timing:
-	TOP_ODB=$(abspath $(TOP_ODB)) $(TOP_ORFS) run RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(TOP_ODB))) \
+	TOP_ODB=$(abspath $(TOP_ODB)) TOP_CORNER=$(TOP_CORNER) \
+	  $(TOP_ORFS) run RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(TOP_ODB)))_$(TOP_CORNER) \
 	  RUN_SCRIPT=$(abspath flow/ltm_top/report_timing.tcl)
 
 # Layout picture of the newest placed database
@@ -50,3 +57,10 @@ top-picture:
 	PICTURE_ODB=$(abspath $(TOP_RESULTS)/3_place.odb) PICTURE_BOXES=$(abspath $(TOP_DIR)/picture_boxes.txt) \
 	  openroad -no_init -no_splash -exit flow/ltm_top/picture.tcl
 	$(PYTHON_EXE) flow/ltm_top/picture.py $(TOP_DIR)/picture_boxes.txt runs/ltm_top_place.png
+
+# Layout picture of the routed top, cut to 16 colours to keep it small
+top-route-picture:
+	rm -f $(TOP_DIR)/route_picture.png
+	PICTURE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath $(TOP_DIR)/route_picture.png) \
+	  PICTURE_PIXELS=1400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ltm_top/route_picture.tcl
+	convert $(TOP_DIR)/route_picture.png -colors 16 PNG8:runs/ltm_top_route.png
