@@ -559,7 +559,8 @@ Slice registers (``0x0k00 + offset``)
 Word ``w`` of queue ``q`` holds buckets ``4w`` to ``4w+3``, so
 ``HIST_DATA0`` of word 2 gives buckets 8 and 9. Counters are 32 bits and
 wrap. RW1C counters are cleared by any write. Counter events in the two
-cycles before the clearing write is carried out may be lost.
+cycles before the clearing write is carried out may be lost. The widest
+writable field is 24 bits, so a slice ignores bits 31:24 of ``rb_wdata``.
 
 A write to ``HIST_ADDR`` completes when the data is in ``HIST_DATA0/1``, at
 most 48 cycles after it reached the slice. A read of ``QUANTILE[q]``

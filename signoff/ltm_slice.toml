@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement"
 
+# The widest writable slice field is 24 bits (THRESHOLD), so bits 31:24 of a write are dropped.
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]",
+  "rb_wdata[30]", "rb_wdata[31]"]
+reason = "no slice register is wider than 24 bits; the interface specification states that bits 31:24 are ignored"
+
 [files]
 synth = "build/ltm_slice/results/asap7/ltm_slice/base/1_2_yosys.v"
 odb = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.odb"

@@ -174,6 +174,9 @@ module ltm_slice_tb;
       card_advance();
     end
     $display("%s: %0d edges, %0d postcards checked", test_name, edge_number, cards_seen);
+    if (test_name == "reset") begin
+      short_resets();
+    end
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -181,6 +184,124 @@ module ltm_slice_tb;
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     end
     $finish;
+  endtask
+
+  // Short resets across a walk
+  // The slice reset is synchronous with no stated minimum, so a reset of one cycle must clear every walker
+  // wherever it stands. Each trial puts the reset one cycle later into the walk that followed the previous
+  // trial. A queue's pass takes about 45 cycles, so the trials meet every stage of it.
+
+  localparam int SHORT_RESET_TRIALS = 64;
+  localparam logic [7:0] CTRL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] EVENTS = 8'h10;
+  localparam logic [7:0] QUANTILE = 8'h80;
+
+  task automatic directed_edge();
+    @(posedge clk);
+    edge_number++;
+    if (edge_number > watchdog) begin
+      $display("BENCH FAIL %s: watchdog at edge %0d", test_name, edge_number);
+      $finish;
+    end
+    if (pc_valid) begin
+      fail("postcard without a sample after a short reset");
+    end
+    if (!rb_rvalid && (rb_rdata != '0 || rb_rerror)) begin
+      fail("rb_rdata or rb_rerror set without rb_rvalid");
+    end
+  endtask
+
+  task automatic directed_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] value);
+    int waited;
+    rb_valid <= 1'b1;
+    rb_write <= write;
+    rb_addr <= address;
+    rb_wdata <= data;
+    directed_edge();
+    rb_valid <= 1'b0;
+    waited = 0;
+    while (!rb_rvalid && waited < 64) begin
+      directed_edge();
+      waited++;
+    end
+    if (!rb_rvalid || rb_rerror) begin
+      fail($sformatf("register %0s of offset %02x after a short reset: no clean response", write ? "write" : "read",
+                     address));
+    end
+    value = rb_rdata;
+  endtask
+
+  function automatic logic [23:0] sojourn_of(input int bucket);
+    int top;
+    if (bucket == 0) begin
+      return 24'd100;
+    end
+    top = 8 + bucket / 2;
+    return (24'd1 << top) | (24'(bucket % 2) << (top - 1));
+  endfunction
+
+  task automatic short_resets();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int bucket;
+    int waited;
+    watchdog = edge_number + 1200 * SHORT_RESET_TRIALS;
+    pc_ready <= 1'b1;
+    ev_valid <= '0;
+    decay_tick <= 1'b0;
+    rb_valid <= 1'b0;
+    rst_n <= 1'b1;
+    directed_edge();
+    for (int trial = 0; trial < SHORT_RESET_TRIALS; trial++) begin
+      rst_n <= 1'b0;
+      directed_edge();
+      rst_n <= 1'b1;
+      directed_edge();
+
+      // Walkers held back until the queues below have their events
+      directed_access(1'b1, CTRL, 32'h3, value);
+      waited = 0;
+      do begin
+        directed_access(1'b0, STATUS, '0, value);
+        waited++;
+      end while (value[0] && waited < 100);
+      if (value[0]) begin
+        fail("STATUS.init_busy stays set after a one-cycle reset");
+      end
+
+      // One event in each of queues 0 to 3, the first queue of each bank's walk
+      for (int lane = 0; lane < 4; lane++) begin
+        bucket = 5 + 7 * lane;
+        ev_valid[lane] <= 1'b1;
+        ev_queue[7*lane+:7] <= 7'(lane);
+        ev_class[3*lane+:3] <= 3'(lane);
+        ev_port[6*lane+:6] <= 6'(trial);
+        ev_sojourn[24*lane+:24] <= sojourn_of(bucket);
+      end
+      directed_edge();
+      ev_valid <= '0;
+      repeat (20) directed_edge();
+      directed_access(1'b1, CTRL, 32'h7, value);
+
+      // Each bank's first two queues walked: the event's queue holds its bucket, the next queue nothing
+      repeat (300) directed_edge();
+      directed_access(1'b0, EVENTS, '0, value);
+      if (value != 32'd4) begin
+        fail($sformatf("short reset trial %0d: EVENTS %0d, expected 4", trial, value));
+      end
+      for (int queue = 0; queue < 8; queue++) begin
+        bucket = 5 + 7 * queue;
+        expected = (queue < 4) ? {11'd1, 5'(bucket), 5'(bucket), 5'(bucket), 5'(bucket)} : 32'd0;
+        directed_access(1'b0, QUANTILE + 8'(queue), '0, value);
+        if (value != expected) begin
+          fail($sformatf("short reset trial %0d: QUANTILE[%0d] reads %06x, expected %06x", trial, queue, value,
+                         expected));
+        end
+      end
+      repeat (trial) directed_edge();
+    end
   endtask
 
   // Loading

@@ -11,6 +11,7 @@ module ltm_top_tb;
   localparam int RANDOM = 2;
   localparam int WORKLOAD = 3;
   localparam int HAMMER = 4;
+  localparam int STREAM = 5;
 
   // Top register offsets
   localparam logic [7:0] TOP_ID = 8'h00;
@@ -120,6 +121,10 @@ module ltm_top_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
   // Failures
   int errors = 0;
 
@@ -201,6 +206,10 @@ module ltm_top_tb;
   int workload_cycles = 0;
   int workload_frozen = 0;
   int hammer_queue = 0;
+  int stream_lanes = 0;
+  int stream_queue = 0;
+  int stream_payload = 0;
+  longint stream_cycles [SLICES];
   bit injection_valid [SLICES][LANES];
   int injection_queue [SLICES][LANES];
   int injection_payload [SLICES][LANES];
@@ -333,6 +342,11 @@ module ltm_top_tb;
       HAMMER: begin
         // Bank 0 busy on its even macro every cycle: buckets with bit 2 clear
         put_event(s, 0, hammer_queue, int'((e % 4) + 8 * ((e / 4) % 4)));
+      end
+      STREAM: begin
+        // Lane l feeds queue stream_queue + l in every cycle
+        for (int l = 0; l < stream_lanes; l++) put_event(s, l, stream_queue + l, stream_payload);
+        stream_cycles[s]++;
       end
       default: ;
     endcase
@@ -980,8 +994,42 @@ module ltm_top_tb;
       wait_cycles(20);
     end
     wait_cycles(40);
+    reads_beside_busy_macro();
     flush_postcards();
     check_counters("after the workload and the collision bursts");
+  endtask
+
+  // Histogram reads of one macro of a bank while updates take the other macro in every cycle. The second read
+  // path is free for them, so no read may wait for an update slot, which would cost the bank one entry of
+  // queue backlog. A burst of four events after the reads then just fits the collision queue (depth 4) and
+  // drops nothing.
+  task automatic reads_beside_busy_macro();
+    logic [31:0] drops_before [SLICES];
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < SLICES; s++) read_value(slice_address(s, COLLISION_DROPS + 8'(b)), drops_before[s]);
+
+      // Queue 4+b, bucket 0: word 8 of bank b, in macro 1
+      stream_lanes = 1;
+      stream_queue = 4 + b;
+      stream_payload = 0;
+      for (int s = 0; s < SLICES; s++) mode[s] = STREAM;
+      wait_cycles(20);
+
+      // Word 9 of bank b, in macro 0
+      for (int s = 0; s < SLICES; s++) write_ok(slice_address(s, HIST_ADDR), {22'b0, 7'(4 + b), 3'd1});
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int l = 1; l < LANES; l++) inject(s, l, 4 + b, 0);
+      end
+      send_injections();
+      wait_cycles(10);
+      for (int s = 0; s < SLICES; s++) mode[s] = IDLE;
+      wait_cycles(20);
+      for (int s = 0; s < SLICES; s++) begin
+        read_check(slice_address(s, COLLISION_DROPS + 8'(b)), drops_before[s], '1,
+                   $sformatf("slice %0d COLLISION_DROPS[%0d] after reads beside a busy macro and a burst of four", s, b));
+      end
+    end
   endtask
 
   // A QUANTILE read of one slice, timed from reg_req rising to reg_ack rising against the stated bound: two reg_clk
@@ -1500,6 +1548,14 @@ module ltm_top_tb;
     check_counters("after the core reset test");
   endtask
 
+  // Whether a clk rising edge falls within 0.1 ns of a time
+  function automatic bit clk_edge_near(real at);
+    real offset;
+    offset = at - clk_rise_ns;
+    while (offset >= clk_period) offset -= clk_period;
+    return offset < 0.1 || offset > clk_period - 0.1;
+  endfunction
+
   // Register domain reset alone, in mid-traffic
   task automatic reg_reset_pulse(int cycles);
     #0.41;
@@ -1580,6 +1636,31 @@ module ltm_top_tb;
     repeat (2) @(posedge reg_clk);
     read_check(slice_address(4, HIST_ADDR), 32'h1C3, 32'h3FF, "HIST_ADDR after a write held through a register reset");
 
+    // The same, with the request raised just before the reg_clk edge at which the reset falls. That edge is
+    // taken at least 0.1 ns from any clk edge, so the core sees the request and the reset in one cycle.
+    do begin
+      @(posedge reg_clk);
+    end while (clk_edge_near($realtime + 5.0));
+    reg_start(1'b1, slice_address(4, HIST_ADDR), 32'h0BB);
+    @(posedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #0.1;
+    reg_outputs_low = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    #0.1;
+    reg_outputs_low = 1'b0;
+    #1.3;
+    reg_rst_n = 1'b1;
+    repeat (12) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0) fail("a request held from the edge where a register reset began was acknowledged");
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    read_check(slice_address(4, HIST_ADDR), 32'h1C3, 32'h3FF, "HIST_ADDR after a write held from the edge where a register reset began");
+
     // A second slow read cut off as soon as the core has taken it, by a reset of the minimum length, then a read
     // in the first register cycle after it. That read reaches the core while slice 0 still holds the slow one,
     // so it must wait for the old response and not take it.
@@ -1596,6 +1677,19 @@ module ltm_top_tb;
     check_counters("after the register reset test");
   endtask
 
+  // One lone event into word 0 of every bank, each bank idle before it. Word 0 of bank b is queue b, buckets 0
+  // to 3. The stages of an idle bank hold word 0, so a forwarding compare that takes an empty stage shows here.
+  task automatic lone_first_words();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < SLICES; s++) inject(s, b, b, b);
+    end
+    send_injections();
+    wait_cycles(30);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 4; b++) check_word({4'h0, 4'(s), 8'(b), 4'h0, 64'h1 << (16 * b)}, "word 0 after one lone event");
+    end
+  endtask
+
   // Export back-pressure
   task automatic run_backpressure();
     logic [31:0] value;
@@ -1603,6 +1697,7 @@ module ltm_top_tb;
     longint before5;
     watchdog_ns = 60000.0;
     calibrate();
+    lone_first_words();
 
     // Light traffic against a mostly stalled export: nothing may drop
     for (int s = 0; s < SLICES; s++) begin
@@ -1684,7 +1779,7 @@ module ltm_top_tb;
     longint started;
     longint last_before;
     longint tick;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 90000.0;
     $readmemh("tests/cases/top_decay_words.hex", words);
     count = int'(words[0]);
     probe_before = 0;
@@ -1754,6 +1849,58 @@ module ltm_top_tb;
     wait_until(tick + 2 * 8192 + 800);
     check_word(words[probe_twice], "probe word with decay stopped");
     check_counters("after the decay test");
+    walker_meets_first_update();
+    check_counters("after the walker race");
+  endtask
+
+  // The first update of a word after a tick, issued in the cycle before the walker reads that word. The walkers
+  // of slice 4 are held at their first word (queue b, word 0) from the memory clear on, and a tick makes every
+  // word lag. A stream on word 9 of each bank, in the same macro, keeps the released walker waiting, and the
+  // stream ends with one event on the word that the walker waits for. The walker's read then finds that
+  // update in flight, so it writes nothing back and the event stays counted.
+  task automatic walker_meets_first_update();
+    logic [31:0] value;
+    logic error;
+    longint written;
+    longint streamed;
+    core_reset_on();
+    repeat (2) @(posedge reg_clk);
+    reg_start(1'b1, slice_address(4, CTRL), 32'h3);
+    hold_core_reset(30.0, 1'b1);
+    core_reset_off(1'b0);
+    reg_wait_ack(value, error);
+    if (error !== 1'b0) fail("CTRL write of slice 4 across a core reset refused");
+    if (cycle > core_rise + FIRST_COUNTED_EDGE) fail("bench: CTRL of slice 4 written after its memory clear");
+    reg_finish();
+    core_reset_settle();
+    ctrl_shadow[4] = 3'b011;
+
+    // Two events on a probe word, halved to one by the tick
+    inject(4, 0, 100, 5);
+    inject(4, 1, 100, 5);
+    send_injections();
+    write_ok(top_address(DECAY_INTERVAL), 32'h1);
+    written = cycle;
+    wait_until(written + 8192 + 600);
+    write_ok(top_address(DECAY_INTERVAL), 32'h0);
+    check_word({4'h0, 4'h4, 8'd100, 4'h1, 64'h1 << 16}, "probe word of slice 4 after one tick");
+
+    stream_lanes = LANES;
+    stream_queue = 4;
+    stream_payload = 4;
+    streamed = stream_cycles[4];
+    mode[4] = STREAM;
+    set_ctrl(4, 3'b111);
+    wait_cycles(30);
+    mode[4] = IDLE;
+    for (int l = 0; l < LANES; l++) inject(4, l, l, 0);
+    send_injections();
+    streamed = stream_cycles[4] - streamed;
+    wait_cycles(60);
+    for (int b = 0; b < 4; b++) begin
+      check_word({4'h0, 4'h4, 8'(b), 4'h0, 64'h1}, "word that the walker read with its first update in flight");
+      check_word({4'h0, 4'h4, 8'(4 + b), 4'h1, 64'(streamed)}, "word of the stream beside the waiting walker");
+    end
   endtask
 
   initial begin

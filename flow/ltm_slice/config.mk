@@ -52,7 +52,10 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/supply_connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The extracted routed slice came out up to 10 ps worse in hold than global routing's estimate, and a 92-pin
+# net met the slew limit of the fast corner's Liberty at global route and missed it by 6 ps once extracted.
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

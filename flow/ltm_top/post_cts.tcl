@@ -1,4 +1,116 @@
-# Port budgets follow the tree, so the constraints are read again with the tree built before timing repair
+# Clock skew trim, then timing repair against the built tree
+
+# The tree builder puts the clock gates on the slices' branch, which it pulls ahead of the registers'
+# branch by the slices' internal latency, and its register tree along the thin spine spread the free
+# registers of one station over 100 ps. Both showed up as thousands of hold buffers in the spine. Each
+# leaf of the tree (a clock gate or the last buffer ahead of a group of registers) whose registers are
+# early at the slow corner gets a chain of buffers ahead of its clock input, which moves them to the
+# registers' median arrival.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hooks are sourced inside a proc, so what the procs below share is global.
+set ::trim_block [ord::get_db_block]
+set ::trim_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::trim_count 0
+
+# {clock {leaf mean_ps}} at the slow corner, and the registers' median arrival of each clock, the slices
+# left out
+proc leaf_arrivals {} {
+  set times {}
+  set all {}
+  dict for {clock pins} [::clock_arrival::latencies ltm_slice] {
+    dict for {pin corners} $pins {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+      dict lappend times $clock [$leaf getName] $time
+      dict lappend all $clock $time
+    }
+  }
+  set means {}
+  dict for {clock leaves} $times {
+    dict for {leaf values} $leaves {
+      dict set means $clock $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set sorted [lsort -real [dict get $all $clock]]
+    dict set means $clock "" [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+  return $means
+}
+
+# The input pin of a leaf: the clock pin of a clock gate, the input of a buffer
+proc leaf_input {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm A]
+  }
+  return $pin
+}
+
+proc insert_trim_buffers {leaf count} {
+  set leaf_inst [$::trim_block findInst $leaf]
+  lassign [$leaf_inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [leaf_input $leaf_inst]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $::trim_block $::trim_master "clkbuf_skew_trim_$::trim_count"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set trimmed [odb::dbNet_create $::trim_block "clknet_skew_trim_$::trim_count"]
+    $trimmed setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $trimmed
+    $input connect $trimmed
+    incr ::trim_count
+  }
+}
+
+# First pass at an assumed 15 ps a buffer, the second at each leaf's measured step
+set before [leaf_arrivals]
+set step_guess 15.0
+dict for {clock leaves} $before {
+  set target [dict get $leaves ""]
+  dict for {leaf mean} $leaves {
+    if {$leaf ne "" && $mean < $target - $step_guess / 2} {
+      set added($leaf) [expr {min(12, int(($target - $mean) / $step_guess + 0.5))}]
+      insert_trim_buffers $leaf $added($leaf)
+    }
+  }
+}
+estimate_parasitics -placement
+set middle [leaf_arrivals]
+dict for {clock leaves} $middle {
+  set target [dict get $before $clock ""]
+  dict for {leaf mean} $leaves {
+    if {$leaf eq "" || ![info exists added($leaf)]} {
+      continue
+    }
+    set step [expr {max(5.0, ($mean - [dict get $before $clock $leaf]) / $added($leaf))}]
+    if {$mean < $target - $step / 2} {
+      set more [expr {min(12, int(($target - $mean) / $step + 0.5))}]
+      insert_trim_buffers $leaf $more
+      incr added($leaf) $more
+    }
+  }
+}
+estimate_parasitics -placement
+set after [leaf_arrivals]
+dict for {clock leaves} $after {
+  set means [lsort -real [dict values [dict remove $leaves ""]]]
+  set early [lsort -real [dict values [dict remove [dict get $before $clock] ""]]]
+  puts [format "post_cts: %-8s %4d leaves, median register %6.1f ps, leaf means %6.1f to %6.1f ps before, %6.1f to %6.1f ps after" \
+    $clock [llength $means] [dict get $before $clock ""] [lindex $early 0] [lindex $early end] [lindex $means 0] [lindex $means end]]
+}
+puts "post_cts: $::trim_count trim buffers ahead of [array size added] leaves"
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again with the tree built before timing repair.
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement

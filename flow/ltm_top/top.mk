@@ -9,7 +9,7 @@ TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm
 TOP_SLICE_VIEWS = $(TOP_VIEWS)/ltm_slice.lef $(TOP_VIEWS)/ltm_slice_slow.lib $(TOP_VIEWS)/ltm_slice_typical.lib \
   $(TOP_VIEWS)/ltm_slice_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci top-early top-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ci top-early top-timing top-picture \
   top-route-picture
 
 top-synth: $(TOP_SLICE_VIEWS)
@@ -27,6 +27,9 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
 
 top-route: top-cts
 	$(TOP_ORFS) route
