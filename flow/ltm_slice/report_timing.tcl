@@ -13,7 +13,9 @@ if {$stage >= 4} {
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
 }
-if {$stage >= 6} {
+if {$stage >= 6 && [info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+} elseif {$stage >= 6} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } elseif {$stage >= 5} {
   estimate_parasitics -global_routing

@@ -69,8 +69,11 @@ SLICE_LAST_ODB = $(lastword $(wildcard $(SLICE_STAGES:%=$(SLICE_RESULTS)/%.odb))
 SLICE_ODB ?= $(SLICE_LAST_ODB)
 
 .PHONY: slice-timing slice-picture
+# On the final database, SLICE_SPEF may name sign-off's extraction (OUT/parasitics/SS.spef).
+SLICE_SPEF ?=
+
 slice-timing:
-	SLICE_ODB=$(abspath $(SLICE_ODB)) SLICE_SDC=$(abspath constraints/ltm_slice_func.sdc) \
+	SLICE_ODB=$(abspath $(SLICE_ODB)) SLICE_SDC=$(abspath constraints/ltm_slice_func.sdc) SLICE_SPEF=$(SLICE_SPEF) \
 	  $(call SLICE_RUN,timing_$(basename $(notdir $(SLICE_ODB))),flow/ltm_slice/report_timing.tcl)
 
 SLICE_PICTURE ?= runs/ltm_slice_place.png

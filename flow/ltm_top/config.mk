@@ -5,7 +5,7 @@ VIEW_DIR ?= $(PROJECT_DIR)/build/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = ltm_top
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -20,7 +20,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_typical.li
 export GDS_ALLOW_EMPTY = ltm_slice
 
 # DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform bars every xp cell. The top frees the HB delay cells among them: its tree balances the top's
+# registers against the slices' internal latency, about 800 ps at the slow corner, and a hold miss that
+# OCV leaves on that latency took up to ten BUFx2.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* \
+  NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Synthesis
 # The top's own units only. The slice's Liberty cell stands for ltm_slice, which the frontend then

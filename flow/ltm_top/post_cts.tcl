@@ -15,6 +15,25 @@ set ::trim_block [ord::get_db_block]
 set ::trim_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::trim_count 0
 
+# The clock gate ahead of a register's clock pin, "" on a free branch, or "other" behind any other cell
+proc clock_gate_of {iterm} {
+  while {true} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
 # {clock {leaf mean_ps}} at the slow corner, and the registers' median arrival of each clock, the slices
 # left out
 proc leaf_arrivals {} {
@@ -70,6 +89,75 @@ proc insert_trim_buffers {leaf count} {
     incr ::trim_count
   }
 }
+
+# Late leaves. The tree builder hung a few free leaves on branches 100 to 300 um away (a leaf in the head
+# region on a branch from the west half of the spine), and the long-wire repair then added buffers on the
+# way, which left their registers up to 200 ps late. Each free leaf buffer more than 30 ps behind the
+# median is moved onto the parent net of the nearest free leaf that is on time, within 250 um, and the
+# buffers left without loads are removed.
+set lateness 30.0
+set on_time 15.0
+set reach [ord::microns_to_dbu 250.0]
+set moved 0
+set arrivals [leaf_arrivals]
+dict for {clock leaves} $arrivals {
+  set median [dict get $leaves ""]
+  set good {}
+  set late {}
+  dict for {leaf mean} $leaves {
+    if {$leaf eq ""} {
+      continue
+    }
+    set leaf_inst [$::trim_block findInst $leaf]
+    if {![string match BUF* [[$leaf_inst getMaster] getName]] || [clock_gate_of [$leaf_inst findITerm A]] ne ""} {
+      continue
+    }
+    if {abs($mean - $median) <= $on_time} {
+      lappend good $leaf_inst
+    } elseif {$mean > $median + $lateness} {
+      lappend late $leaf_inst
+    }
+  }
+  foreach leaf_inst $late {
+    lassign [$leaf_inst getLocation] x y
+    set nearest ""
+    foreach candidate $good {
+      lassign [$candidate getLocation] good_x good_y
+      set distance [expr {abs($good_x - $x) + abs($good_y - $y)}]
+      if {$distance <= $reach && ($nearest eq "" || $distance < $best)} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set input [$leaf_inst findITerm A]
+    $input disconnect
+    $input connect [[$nearest findITerm A] getNet]
+    incr moved
+  }
+}
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$::trim_block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set found 1
+  }
+}
+puts "post_cts: $moved late leaves moved beside a leaf on time, $removed clock buffers without loads removed"
+estimate_parasitics -placement
 
 # First pass at an assumed 15 ps a buffer, the second at each leaf's measured step
 set before [leaf_arrivals]

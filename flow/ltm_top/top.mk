@@ -4,13 +4,12 @@ TOP_DIR = $(BUILD)/ltm_top
 TOP_VIEWS ?= $(BUILD)/views
 TOP_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/base
 TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_top/config.mk) \
-  WORK_HOME=$(abspath $(TOP_DIR)) VIEW_DIR=$(abspath $(TOP_VIEWS)) \
-  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+  WORK_HOME=$(abspath $(TOP_DIR)) VIEW_DIR=$(abspath $(TOP_VIEWS))
 TOP_SLICE_VIEWS = $(TOP_VIEWS)/ltm_slice.lef $(TOP_VIEWS)/ltm_slice_slow.lib $(TOP_VIEWS)/ltm_slice_typical.lib \
   $(TOP_VIEWS)/ltm_slice_fast.lib
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ci top-early top-timing top-picture \
-  top-route-picture
+  top-route-picture top-views
 
 top-synth: $(TOP_SLICE_VIEWS)
 	$(TOP_ORFS) synth
@@ -67,3 +66,13 @@ top-route-picture:
 	PICTURE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath $(TOP_DIR)/route_picture.png) \
 	  PICTURE_PIXELS=1400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ltm_top/route_picture.tcl
 	convert $(TOP_DIR)/route_picture.png -colors 16 PNG8:runs/ltm_top_route.png
+
+# Views of the final top for chip integration, each Liberty corner in a session of its own
+TOP_VIEWS_OUT = $(BUILD)/handoff_views
+
+top-views:
+	for view in lef slow typical fast; do \
+	  VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_DIR=$(abspath $(TOP_VIEWS_OUT)) VIEW_CORNER=$$view \
+	    VIEW_SDC=$(abspath constraints/ltm_top_views.sdc) \
+	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$view RUN_SCRIPT=$(abspath flow/views/top_views.tcl) || exit 1; \
+	done

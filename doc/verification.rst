@@ -1,0 +1,117 @@
+Verification
+============
+
+Each level has one self-checking testbench, written from the specification
+and the reference model (``model/ltm_model.py``). The benches run under
+``signoff run --only lock,design,bench,goals``, which also runs coverage
+and mutants when those are named, and CI runs both levels with coverage and
+mutants on every landing. The project's own checks sit beside them.
+
+Benches
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - what the runs cover
+   * - ``tb/ltm_slice_tb.sv``
+     - ``workload``, ``imbalance``, ``forward``, ``decay``, ``stale``,
+       ``reset``, ``quantile``, ``postcard``, ``refresh``, ``saturate``
+     - the sustained workload (``FIGURE slice_updates_per_clock``), the
+       imbalance run, same-word forwarding, decay, stale words, resets of
+       every length down to one cycle, quantile reads, postcards, walker
+       refresh and saturating counters
+   * - ``tb/ltm_top_tb.sv``
+     - ``workload``, ``latency``, ``fairness``, ``registers``,
+       ``core_reset`` (two ``reg_clk`` phases), ``reg_reset`` (two
+       phases), ``backpressure``, ``decay``
+     - the sustained workload in every slice, postcard latency
+       (``FIGURE postcard_latency_cycles``, printed by the latency run
+       only), arbiter fairness, the register map, each reset alone in
+       mid-traffic, export back-pressure and decay
+
+The review table (Design review) names the run that covers each finding.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants a level (20 of them in control
+logic) and runs the bench on each. A mutant that survives gets a better
+test. Three of the draw cannot be told apart from the design at the ports,
+so they stay as survivors, and the reasons are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why no test can catch it
+   * - slice, 20
+     - ``threshold_source[0]`` stuck at 0 in the p50 threshold
+     - The running sum that the threshold is compared with is 1000 times a
+       sum of counters, so it is always a multiple of 1000. For an odd
+       count ``N = 2k + 1`` the true threshold ``500N`` and the mutant's
+       ``500N + 16`` both mean "at least ``1000(k + 1)``", so every
+       comparison gives the same result.
+   * - top, 14
+     - bit 1 of ``packed_count`` inverted in ``packed_count > 3``
+     - For a 3-bit value, "greater than 3" depends on bit 2 alone.
+   * - top, 109
+     - the epoch term of ``bank_active`` inverted
+     - The term only decides when the bank's gated clock runs. The mutant
+       keeps the clock off only while the bank is otherwise idle and the
+       epoch has changed, so only the bank's copy of the epoch waits, and
+       that copy is loaded again at the first active edge, before any
+       stage reads it. The top bench passes with this change in all 32
+       banks.
+
+Mutants 93 (slice), 5, 30, 100 and 103 (top) survived an earlier bench and
+are caught now, by the ``reset``, ``reg_reset``, ``decay``, ``workload`` and
+``backpressure`` runs in that order.
+
+Own checks
+----------
+
+These are the checks that the sign-off command does not make. Each one is
+shown failing on a broken input by a target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - broken inputs that must fail it
+   * - four-state reset (Icarus): no control output of ``ltm_top`` is
+       unknown after reset
+     - ``make reset-x``
+     - ``make reset-x-faults``
+   * - reference model against known answers
+     - ``make model-check``
+     - one known answer spoiled, in the same target
+   * - generated cases match their generators
+     - ``make cases-check``
+     - (a stale file is reported by name)
+   * - slice counters wrap and lose no increment behind their clock gate
+       (bounded proof from any register state)
+     - ``make formal``
+     - a saturating counter and a gate that closes early
+   * - scan shift through every chain of a final netlist
+     - ``make scan-flush-slice``, ``make scan-flush-top``
+     - ``make scan-flush-fault``
+   * - flat timing of the whole design from both levels' netlists and
+       parasitics
+     - ``make flat-timing``
+     - ``make flat-timing-fault``
+   * - floorplan and scan targets of the placed slice
+     - ``make slice-ci-floorplan``
+     - (run in CI on every landing)
+   * - targets that sign-off does not measure: channels, spine, margins,
+       orientation, pin edges, SLVT share, layers, IR split
+     - ``make targets``
+     - ``make targets-faults``
+
+The counter proof covers only the slice's register block. In the CI run of
+commit ``ba8aa55`` coverage was 100% of lines and branches for the slice, and
+99.8% of lines and branches for the top.
