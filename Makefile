@@ -50,7 +50,7 @@ ci-slice-bench: mutants-slice
 signoff: signoff-top
 	$(MAKE) own-checks
 
-signoff-slice: slice-final
+signoff-slice: slice-eco
 	$(MAKE) slice-views
 	signoff run signoff/ltm_slice.toml --out $(BUILD)/signoff/ltm_slice
 
@@ -64,10 +64,10 @@ own-checks:
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF = $(BUILD)/handoff
 
-handoff: slice-final top-final slice-views top-views
+handoff: slice-eco top-final slice-views top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ltm_slice $(HANDOFF)/ltm_top
-	cp $(addprefix $(SLICE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/
+	cp $(addprefix $(SLICE_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/
 	cp $(BUILD)/views/ltm_slice.lef $(BUILD)/views/ltm_slice_*.lib $(HANDOFF)/ltm_slice/
 	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_top/
 	cp $(TOP_VIEWS_OUT)/ltm_top.lef $(TOP_VIEWS_OUT)/ltm_top_*.lib $(HANDOFF)/ltm_top/

@@ -61,3 +61,33 @@ file.
      - not routed
      - 2,722
      - ..
+   * - slice-C
+     - slice, ``ec8b2d6``
+     - GDS, full sign-off (FAIL: IR, hold, slew, unread inputs)
+     - +25.1 (sign-off)
+     - 0
+     - -0.04 fast (sign-off)
+     - 0
+     - 0 after routing; DRC and LVS pass
+     - 6,103.8
+     - `slice_first_signoff.rst`
+   * - slice-D
+     - slice, ``80d39cc``
+     - GDS, full sign-off (FAIL: one clock pin)
+     - +4.0 (sign-off)
+     - 0
+     - +8.7 (sign-off, worst corner)
+     - 0
+     - 0 after routing; DRC and LVS pass
+     - 6,447.8
+     - `slice_first_signoff.rst`, `top_clock_tree.rst`
+   * - top-trials 1 to 4
+     - top, ``ec8b2d6`` to ``80d39cc``
+     - clock tree; global route in 2 and 3
+     - see record
+     - ..
+     - see record
+     - overflow in 2 and 3
+     - not routed
+     - ..
+     - `top_clock_tree.rst`

@@ -9,10 +9,10 @@ ltm_slice,core_area_um2,15776.6
 ltm_slice,die_area_um2,16356.2
 ltm_slice,excepted_endpoints,0
 ltm_slice,exceptions,2
-ltm_slice,hold_slack_ns,0.0087
+ltm_slice,hold_slack_ns,0.007284
 ltm_slice,period_ns,0.888
-ltm_slice,power_mw,97.7993
-ltm_slice,setup_slack_ns,0.004043
+ltm_slice,power_mw,97.7876
+ltm_slice,setup_slack_ns,0.004308
 ltm_slice,synth_cells,40218
 ltm_slice,timed_endpoints,27844
-ltm_slice,wire_length_um,286506
+ltm_slice,wire_length_um,286407

@@ -2,7 +2,7 @@
 # Each input is a variable, so a check can be pointed at any stage's database.
 
 # Scan shift
-SCAN_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
 SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 SCAN_DIR = $(BUILD)/scan_flush
 SCAN_FLUSH = $(PYTHON) scripts/scan_flush/scan_flush.py
@@ -49,9 +49,9 @@ scan-flush-fault:
 # Flat timing
 # The SPEF paths may hold {corner}, which becomes slow or fast, for parasitics extracted at each corner
 # (sign-off's own, in OUT/parasitics/CORNER.spef). Databases without a clock tree need FLAT_OPTIONS=--ideal-clocks.
-FLAT_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
+FLAT_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
 FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+FLAT_SLICE_SPEF ?= $(SLICE_FINAL)/6_final.spef
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_OPTIONS ?=
 FLAT_DIR = $(BUILD)/flat_timing

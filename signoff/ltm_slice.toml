@@ -44,8 +44,8 @@ reason = "no slice register is wider than 24 bits; the interface specification s
 
 [files]
 synth = "build/ltm_slice/results/asap7/ltm_slice/base/1_2_yosys.v"
-odb = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.odb"
-gds = "build/ltm_slice/results/asap7/ltm_slice/base/6_final.gds"
+odb = "build/ltm_slice/results/asap7/ltm_slice/eco/6_final.odb"
+gds = "build/ltm_slice/results/asap7/ltm_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -39,6 +39,23 @@ slice-route:
 slice-final:
 	$(SLICE_ORFS) finish
 
+# Clock pin ECO on the routed database, in a flow variant of its own whose 6_final.* are the slice's final
+# views (see eco.tcl). The base variant's final database stays as the ECO's start.
+SLICE_ECO_RESULTS = $(SLICE_DIR)/results/asap7/ltm_slice/eco
+SLICE_FINAL = $(SLICE_ECO_RESULTS)
+SLICE_ECO_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(SLICE_DIR)) FLOW_VARIANT=eco \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+.PHONY: slice-eco
+slice-eco: slice-final
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	ECO_START=$(abspath $(SLICE_RESULTS)/6_final.odb) \
+	  $(SLICE_ECO_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(abspath flow/ltm_slice/eco.tcl)
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+
 # CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
 SLICE_CI_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-early
@@ -86,7 +103,7 @@ slice-picture:
 	convert $(SLICE_DIR)/picture.png -colors 16 PNG8:$(SLICE_PICTURE)
 
 # Views for the top from the newest slice database
-SLICE_VIEW_ODB = $(SLICE_LAST_ODB)
+SLICE_VIEW_ODB = $(or $(wildcard $(SLICE_FINAL)/6_final.odb),$(SLICE_LAST_ODB))
 SLICE_VIEW_DIR = $(BUILD)/views
 
 .PHONY: slice-views

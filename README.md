@@ -9,7 +9,20 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ![Placed top: eight slices in two rows, the stations on the spine and the head region at the east edge](runs/ltm_top_place.png)
 
-STATUS
+## Status
+
+The design is **not signed off**. Both levels are built from this repository by `make`: the slice runs from RTL
+to GDS and through a full `signoff run`, and the top from its RTL and the slice's views through placement, clock
+tree and routing. RTL freeze is declared: from here an RTL change needs a reason from a report, a review or a
+failing test. The slice outline at freeze is 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting
+utilization.
+
+The slice signs off: its last run (run D of commit `80d39cc`, then the clock pin ECO of `make slice-eco`) gave
+SIGNOFF PASS with 28 groups passed, DRC, LVS, IR drop, both modes and all three corners among them. The top is
+not signed off; its open items, each with its figure, are in `signoff/pending`, and the run records in `runs/`
+give the verdicts and the causes.
+
+![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
 
 ## Targets and measured results
 
