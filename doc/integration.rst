@@ -18,8 +18,12 @@ and outputs of each slice sit beside its event pins.
 Inside the block, signals use M1 to M7. The power grid is on M7, M8 and
 M9, and the block expects each rail fed from a bump in every 50 x 50 um
 tile on M9. Over the slices, a third of the M6 tracks is kept free in
-horizontal bands for the switch's pipe-to-pipe buses; the bands are listed
-in the slice floorplan script and in the block's LEF as free M6 tracks.
+horizontal bands for the switch's pipe-to-pipe buses. The bands are set in
+the slice floorplan script and left open in the slice's LEF. In the
+picture of the routed top (``runs/ltm_top_route.png``, run top-E) no top wire
+crosses a slice, but no script checks that yet. The block's own LEF (``make top-views``)
+is an abstract that still blocks M6 over the whole die, so it does not yet
+offer the bands to the chip's router; that is an open item.
 
 Clocks and resets
 -----------------

@@ -31,6 +31,46 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Scan ports stand in the RTL with the top's own outputs tied low until the flow stitches the chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["exp_tlast"]
+reason = "every beat ends a transfer, so the interface specification holds exp_tlast high"
+
+# Clock domain crossings, all in the register port (see the specification, Clocks, reset and test)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack", "u_reg_port.request"]
+reason = "the four-phase request and acknowledge between reg_clk and clk, each through a two-stage ltm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_handshake_reset_sync.first", "u_reg_port.u_reg_reset_sync.first"]
+reason = "the register-domain reset pin, asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata", "u_reg_port.core_error"]
+reason = "held in the core domain from before the acknowledge rises until the request falls, and read on reg_clk only after the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_wdata", "u_reg_port.hold_addr"]
+reason = "loaded on reg_clk with the request and held until the acknowledge returns, and read on clk only after the request has passed its synchronizer"
+
 [files]
 synth = "build/ltm_top/results/asap7/ltm_top/base/1_2_yosys.v"
 odb = "build/ltm_top/results/asap7/ltm_top/base/6_final.odb"

@@ -17,7 +17,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_fast.lib
 # For reports only: the flow itself repairs at the slow and fast corners
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_typical.lib
-export GDS_ALLOW_EMPTY = ltm_slice
+# The slices' layout comes from the slice's final GDS, whose register-file and SRAM models are empty.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ltm_slice/results/asap7/ltm_slice/eco/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin.
 # The platform bars every xp cell. The top frees the HB delay cells among them: its tree balances the top's

@@ -72,7 +72,7 @@ TOP_VIEWS_OUT = $(BUILD)/handoff_views
 
 top-views:
 	for view in lef slow typical fast; do \
-	  VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_DIR=$(abspath $(TOP_VIEWS_OUT)) VIEW_CORNER=$$view \
+	  VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_VIEW_OUT=$(abspath $(TOP_VIEWS_OUT)) VIEW_CORNER=$$view \
 	    VIEW_SDC=$(abspath constraints/ltm_top_views.sdc) \
 	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$view RUN_SCRIPT=$(abspath flow/views/top_views.tcl) || exit 1; \
 	done

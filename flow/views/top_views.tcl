@@ -2,7 +2,7 @@
 
 set design ltm_top
 set database $::env(VIEW_ODB)
-set out_dir $::env(VIEW_DIR)
+set out_dir $::env(TOP_VIEW_OUT)
 file mkdir $out_dir
 
 if {$::env(VIEW_CORNER) eq "lef"} {
