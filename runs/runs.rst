@@ -91,3 +91,13 @@ file.
      - not routed
      - ..
      - `top_clock_tree.rst`
+   * - top-E
+     - top, ``80d39cc``
+     - GDS, full sign-off (FAIL: hold, slew, IR, DRC, equiv, gatesim)
+     - +5.6 (sign-off)
+     - 0
+     - -29.3 fast (sign-off)
+     - 0
+     - 0 after routing; sign-off DRC fails (V6 spacing, M4 width)
+     - 3,483.5
+     - `top_first_signoff.rst`

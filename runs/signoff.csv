@@ -16,3 +16,20 @@ ltm_slice,setup_slack_ns,0.004308
 ltm_slice,synth_cells,40218
 ltm_slice,timed_endpoints,27844
 ltm_slice,wire_length_um,286407
+ltm_top,bench_postcard_latency_cycles,11
+ltm_top,bench_slice_updates_per_clock,4
+ltm_top,bench_workload_end_ns,15917.8
+ltm_top,bench_workload_start_ns,1368.9
+ltm_top,cell_area_um2,3483.53
+ltm_top,core_area_um2,152734
+ltm_top,die_area_um2,154818
+ltm_top,excepted_endpoints,348
+ltm_top,exceptions,12
+ltm_top,hold_slack_ns,-0.029262
+ltm_top,max_delays_ns,0.888
+ltm_top,period_ns,0.888
+ltm_top,power_mw,796.879
+ltm_top,setup_slack_ns,0.005557
+ltm_top,synth_cells,13491
+ltm_top,timed_endpoints,22986
+ltm_top,wire_length_um,287617
