@@ -78,7 +78,11 @@ and passes both checks. The fix is to tie SE low in synthesis and join it to
 analysed by a run of its own. By estimate, eight slices of 97.8 mW draw
 about 5 W/mm² through the top's M7 to M9 straps (0.544, 1.6 and 1.6 um
 every 10.8 um), fed at the 70 pin shapes on M9, so the grid needs wider or
-denser straps. The hold
+denser straps. The plan's budget was about 300 mW for the whole top
+(2.6 W/mm²), and the measured 796.9 mW is 2.7 times that: the plan's
+estimate for the slice logic (15 mW) is far below the 76 mW that the slice
+logic draws in the sustained workload. The grid and the budget both need
+revisiting. The hold
 and slew misses need an ECO on the routed top. Each miss stands in
 ``signoff/pending``.
 

@@ -37,7 +37,7 @@ all three corners.
 | --- | --- | --- | --- |
 | sustained rate, every slice | 4.0 updates a clock | 4.0 | slice and top bench workload runs, CI of `c704376` |
 | postcard latency, worst | 13 cycles (plan: 11) | 11 | top bench latency run, CI of `c704376` |
-| imbalance run | stated in the specification | 3.64 updates a clock, 9.1% dropped | slice bench, CI of `c704376` |
+| imbalance run (random queues) | reported apart | 3.64 updates a clock, 9.1% dropped | slice bench, CI of `c704376` |
 | `COLLISION_DEPTH`, nearest 24,000 cells a slice | 4 to 16 | 4 (40,218 cells; 41,901 at 16) | synth-d4/d8/d16, `e4b1cb7` |
 | slice outline at 52% starting utilization | 2:1 | 179.226 x 91.26 um, 51.8% at global placement | slice-D, `80d39cc` |
 | slice setup / hold, sign-off | 0 ps | +4.3 / +7.3 ps | slice-D with ECO, `c704376` |
@@ -45,12 +45,12 @@ all three corners.
 | slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with ECO, `c704376` |
 | slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with ECO, `c704376` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with ECO |
-| slice power, sustained workload | none | 97.8 mW | slice-D with ECO, `c704376` |
+| slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with ECO, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
 | top setup / hold, sign-off | 0 ps | +5.6 / -29.3 ps (hold misses 21 endpoints) | top-E, flow of `80d39cc` |
 | top IR drop | 2% | 7.42% (VDD, 52 mV) | top-E, flow of `80d39cc` |
 | top DRC / LVS | pass | DRC fails (V6 spacing in the grid, M4 width), LVS passes | top-E, flow of `80d39cc` |
-| top power, sustained workload | none | 796.9 mW | top-E, flow of `80d39cc` |
+| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-E, flow of `80d39cc` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice ECO |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
