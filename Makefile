@@ -15,22 +15,26 @@ include tests/tests.mk
 include tests/formal.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include eco/eco.mk
 
-# Benches under sign-off
+# Benches under sign-off. The slice's outline is a goal, which its placement check measures.
+BENCH_CHECKS_slice = lock,design,bench,placement,goals
+BENCH_CHECKS_top = lock,design,bench,goals
+
 bench: bench-slice bench-top
 
 bench-%:
-	signoff run signoff/ltm_$*.toml --only lock,design,bench,goals --out $(BUILD)/signoff/$*_bench
+	signoff run signoff/ltm_$*.toml --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*_bench
 
 # Mutants include the bench
 mutants: mutants-slice mutants-top
 
 mutants-%:
-	signoff run signoff/ltm_$*.toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD)/signoff/$*_mutants
+	signoff run signoff/ltm_$*.toml --only $(BENCH_CHECKS_$*),coverage,mutants --out $(BUILD)/signoff/$*_mutants
 
-# CI in three parallel streams: the slice through global placement with its checks, then the top's
-# synthesis and early sign-off on views of that placed slice; the top's bench and mutants; the slice's
-# bench and mutants with the own tests
+# CI in three parallel streams: the slice through placement with its checks, then the top's synthesis and
+# early sign-off on views of that placed slice; the top's bench and mutants; the slice's bench and mutants,
+# with its outline measured on the placed database, and the own tests
 ci:
 	$(MAKE) -j3 --output-sync=target ci-flow ci-top-bench ci-slice-bench
 
@@ -40,7 +44,9 @@ ci-flow: slice-ci
 
 ci-top-bench: mutants-top
 
-ci-slice-bench: mutants-slice
+ci-slice-bench: slice-ci-place
+	signoff run signoff/ltm_slice.toml --only $(BENCH_CHECKS_slice),coverage,mutants \
+	  -D odb=$(SLICE_RESULTS)/3_place.odb --out $(BUILD)/signoff/slice_mutants
 	$(MAKE) reset-x model-check cases-check formal
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
@@ -50,7 +56,7 @@ ci-slice-bench: mutants-slice
 signoff: signoff-top
 	$(MAKE) own-checks
 
-signoff-slice: slice-eco
+signoff-slice: slice-clock-fix
 	$(MAKE) slice-views
 	signoff run signoff/ltm_slice.toml --out $(BUILD)/signoff/ltm_slice
 
@@ -64,7 +70,7 @@ own-checks:
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF = $(BUILD)/handoff
 
-handoff: slice-eco top-final slice-views top-views
+handoff: slice-clock-fix top-final slice-views top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ltm_slice $(HANDOFF)/ltm_top
 	cp $(addprefix $(SLICE_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/

@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_slice_updates_per_clock"
 min = 4.0
+
+# Outline fixed at RTL freeze: die 179.226 x 91.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 16356.0
+max = 16356.4

@@ -42,10 +42,14 @@ names = ["rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wda
   "rb_wdata[30]", "rb_wdata[31]"]
 reason = "no slice register is wider than 24 bits; the interface specification states that bits 31:24 are ignored"
 
+# CI measures the outline on its placed database (-D odb=...)
+[vars]
+odb = "build/ltm_slice/results/asap7/ltm_slice/clockfix/6_final.odb"
+
 [files]
 synth = "build/ltm_slice/results/asap7/ltm_slice/base/1_2_yosys.v"
-odb = "build/ltm_slice/results/asap7/ltm_slice/eco/6_final.odb"
-gds = "build/ltm_slice/results/asap7/ltm_slice/eco/6_final.gds"
+odb = "$odb"
+gds = "build/ltm_slice/results/asap7/ltm_slice/clockfix/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -88,7 +88,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "ltm_slice"
 lef = "build/views/ltm_slice.lef"
-gds = "build/ltm_slice/results/asap7/ltm_slice/eco/6_final.gds"
+gds = "build/ltm_slice/results/asap7/ltm_slice/clockfix/6_final.gds"
 lib = { slow = "build/views/ltm_slice_slow.lib", typical = "build/views/ltm_slice_typical.lib", fast = "build/views/ltm_slice_fast.lib" }
 
 # Power from the sustained workload's window alone

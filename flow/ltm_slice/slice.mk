@@ -39,22 +39,23 @@ slice-route:
 slice-final:
 	$(SLICE_ORFS) finish
 
-# Clock pin ECO on the routed database, in a flow variant of its own whose 6_final.* are the slice's final
-# views (see eco.tcl). The base variant's final database stays as the ECO's start.
-SLICE_ECO_RESULTS = $(SLICE_DIR)/results/asap7/ltm_slice/eco
-SLICE_FINAL = $(SLICE_ECO_RESULTS)
-SLICE_ECO_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
-  WORK_HOME=$(abspath $(SLICE_DIR)) FLOW_VARIANT=eco \
+# Clock pin repair on the routed database, in a flow variant of its own whose 6_final.* are the slice's final
+# views (see clock_fix.tcl). The base variant's final database stays as its start.
+SLICE_CLOCK_FIX_RESULTS = $(SLICE_DIR)/results/asap7/ltm_slice/clockfix
+SLICE_FINAL = $(SLICE_CLOCK_FIX_RESULTS)
+SLICE_CLOCK_FIX_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(SLICE_DIR)) FLOW_VARIANT=clockfix \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: slice-eco
-slice-eco: slice-final
-	mkdir -p $(SLICE_ECO_RESULTS)
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
-	ECO_START=$(abspath $(SLICE_RESULTS)/6_final.odb) \
-	  $(SLICE_ECO_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(abspath flow/ltm_slice/eco.tcl)
-	$(SLICE_ECO_ORFS) do-6_report do-gds
+.PHONY: slice-clock-fix
+slice-clock-fix: slice-final
+	mkdir -p $(SLICE_CLOCK_FIX_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_CLOCK_FIX_RESULTS)/6_1_fill.sdc
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_CLOCK_FIX_RESULTS)/6_final.sdc
+	CLOCK_FIX_START=$(abspath $(SLICE_RESULTS)/6_final.odb) \
+	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=clock_fix \
+	  RUN_SCRIPT=$(abspath flow/ltm_slice/clock_fix.tcl)
+	$(SLICE_CLOCK_FIX_ORFS) do-6_report do-gds
 
 # CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
 SLICE_CI_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -65,7 +66,7 @@ slice-ci: slice-ci-place
 	$(MAKE) -j4 slice-ci-checks
 
 slice-ci-place:
-	$(SLICE_ORFS) 3_3_place_gp
+	$(SLICE_ORFS) place
 
 slice-ci-checks: $(SLICE_CI_CHECKS)
 

@@ -18,7 +18,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_fast.lib
 # For reports only: the flow itself repairs at the slow and fast corners
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/ltm_slice_typical.lib
 # The slices' layout comes from the slice's final GDS, whose register-file and SRAM models are empty.
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ltm_slice/results/asap7/ltm_slice/eco/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ltm_slice/results/asap7/ltm_slice/clockfix/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin.
@@ -79,6 +79,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The flow repairs slew on estimated wires, and a long station wire from a weak gate read 0.45 ns
+# against 0.32 at sign-off.
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -1,10 +1,10 @@
-# Clock pin ECO on the routed slice
+# Clock pin repair on the routed slice
 
 # The tree builder left a few registers on a leaf buffer far from them (a timestamp register 110 um from
 # its leaf, whose clock pin then missed sign-off's clock slew and port skew limits). Each register more
 # than 40 um from its leaf moves to the nearest leaf buffer on the same branch, the same clock gate or
 # none, that drives fewer than 32 pins. Only the nets whose pins change are routed again.
-read_db $::env(ECO_START)
+read_db $::env(CLOCK_FIX_START)
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 40.0]
 set max_loads 32
@@ -84,11 +84,11 @@ foreach entry $clock_pins {
   lappend moves [list $pin $leaf $nearest]
   incr loads([$nearest getName])
   incr loads([$leaf getName]) -1
-  puts [format "eco: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
+  puts [format "clock_fix: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
     [expr {[distance $inst $leaf] / 1000.0}] [$nearest getName] [expr {$best / 1000.0}]]
 }
 if {[llength $moves] == 0} {
-  puts "eco: no register is more than 40 um from its leaf"
+  puts "clock_fix: no register is more than 40 um from its leaf"
 }
 
 # Move, then route the changed nets again. Filler cells come out first, since with them in place the
@@ -114,22 +114,22 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-puts "eco: [llength $moves] registers moved, [llength $touched] nets routed again"
+puts "clock_fix: [llength $moves] registers moved, [llength $touched] nets routed again"
 
 # The router can stop on a pin of an untouched net that has lost its access point (DRT-1231). That net's
 # wires are then removed as well, and the router runs again.
 for {set attempt 1} {true} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/clock_fix_route_drc.rpt -verbose 1} message]} {
     break
   }
   # The error carries only its number, so the pin is read from this run's log.
   flush stdout
-  set log [open $::env(LOG_DIR)/eco.log]
+  set log [open $::env(LOG_DIR)/clock_fix.log]
   set text [read $log]
   close $log
   set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
   if {$attempt >= 8 || [llength $found] == 0} {
-    error "eco: detailed route failed: $message"
+    error "clock_fix: detailed route failed: $message"
   }
   set pin_name [lindex $found end]
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
@@ -159,7 +159,7 @@ for {set attempt 1} {true} {incr attempt} {
       }
     }
   }
-  puts "eco: no access point at $pin_name, $cleared nets around it routed again"
+  puts "clock_fix: no access point at $pin_name, $cleared nets around it routed again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,12 @@
+Fault case: the overflow test ignores the lag, so a lagging word whose source counter is 32,767 halves although its decayed counter is far below the limit
+--- a/rtl/ltm_bank.sv
++++ b/rtl/ltm_bank.sv
+@@ -299,7 +299,7 @@
+     assign loop_full[k] = &loop_source[15*k +: 15];
+   end
+ 
+-  assign loop_halve = fetch_lag == 3'd0 && (fetch_increment & loop_full) != 4'd0;
++  assign loop_halve = (fetch_increment & loop_full) != 4'd0;
+   assign loop_next[63] = (fetch_from_loop ? loop_value[63] : fetch_halved) || loop_halve;
+   assign loop_next[62:60] = bank_epoch;
+ 
