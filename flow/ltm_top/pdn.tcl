@@ -7,20 +7,43 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 straps at the slices' centres
+# Sign-off's drop analysis draws a hardened block's current at the centre of each of its supply pin
+# shapes, and the slice's M6 pins span its width, so a row's whole current (about 11 mA) runs along the
+# thin M6 pin to the via nearest the centre. The M7 pitch of 87 tracks divides the column pitch of
+# 2,871 tracks, so one VDD and one VSS strap hug the centre of every slice.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7_pitch 5.568
+set m7_width 0.544
+set m7_spacing 0.096
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ltm_slice"} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+if {![llength $centres]} {
+  error "pdn: no slice placed"
+}
+set track [expr {0.016 + round(([lindex $centres 0] - 0.016) / 0.064) * 0.064}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_offset [expr {fmod($track - ($m7_width + $m7_spacing) / 2.0 - $core_west, $m7_pitch)}]
+
 # Cell rails and straps
-# Each rail has a strap every 10.8 um on M7, M8 and M9, so every 50 x 50 um tile holds several
-# straps of both rails under its feed points.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -starts_with POWER -snap_to_grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.5
 
 # Vias
-# The kit's rules want more room between cuts than pdngen's default arrays give on V6 and V8.
+# The kit's rules want more room between V6 and V8 cuts than pdngen's default arrays give.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

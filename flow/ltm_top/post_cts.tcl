@@ -90,6 +90,47 @@ proc insert_trim_buffers {leaf count} {
   }
 }
 
+# Head branch delay
+# The head's branch (pre_cts.tcl) is built short. A chain of buffers ahead of its root brings the head's
+# median register to the spine's, in two passes: one at an assumed 20 ps a buffer, one at the measured step.
+proc branch_medians {} {
+  set head {}
+  set spine {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match g_station* [get_full_name $pin]]} {
+      lappend spine $arrival
+    } else {
+      lappend head $arrival
+    }
+  }
+  if {![llength $head] || ![llength $spine]} {
+    error "post_cts: no head or no spine registers on clk"
+  }
+  set head [lsort -real $head]
+  set spine [lsort -real $spine]
+  return [list [lindex $head [expr {[llength $head] / 2}]] [lindex $spine [expr {[llength $spine] / 2}]]]
+}
+
+lassign [branch_medians] head_before spine_median
+set head_step 20.0
+set head_count [expr {max(0, int(($spine_median - $head_before) / $head_step + 0.5))}]
+insert_trim_buffers clkbuf_head $head_count
+estimate_parasitics -placement
+lassign [branch_medians] head_middle spine_median
+if {$head_count > 0} {
+  set head_step [expr {max(5.0, ($head_middle - $head_before) / $head_count)}]
+  set more [expr {int(($spine_median - $head_middle) / $head_step + 0.5)}]
+  if {$more > 0} {
+    insert_trim_buffers clkbuf_head $more
+    incr head_count $more
+  }
+}
+estimate_parasitics -placement
+lassign [branch_medians] head_after spine_median
+puts [format "post_cts: head branch %d buffers, head median %.1f ps before, %.1f ps after, spine median %.1f ps" \
+  $head_count $head_before $head_after $spine_median]
+
 # Late leaves. The tree builder hung a few free leaves on branches 100 to 300 um away (a leaf in the head
 # region on a branch from the west half of the spine), and the long-wire repair then added buffers on the
 # way, which left their registers up to 200 ps late. Each free leaf buffer more than 30 ps behind the

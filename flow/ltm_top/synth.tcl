@@ -9,12 +9,19 @@ proc dfflibmap {args} {
 
   # Every flop becomes the scan flop of the same drive here rather than in the database, because
   # the crossing constraints name register instances, and a rebuilt instance would drop them.
-  # SE and SI stay open until the floorplan and the chain stitching.
+  # SE is tied low and SI takes the flop's own output until the floorplan and the chain stitching
+  # join them, so the synthesized netlist is a complete circuit in every mode.
+  set map_file $::env(OBJECTS_DIR)/scan_flop_map.v
+  set map [open $map_file w]
   foreach flavor {L SL R} {
     foreach drive {1 2 3} {
-      yosys chtype -map DFFHQNx${drive}_ASAP7_75t_$flavor SDFHx${drive}_ASAP7_75t_$flavor
+      puts $map "module DFFHQNx${drive}_ASAP7_75t_$flavor (input D, input CLK, output QN);"
+      puts $map "  SDFHx${drive}_ASAP7_75t_$flavor _TECHMAP_REPLACE_ (.D(D), .CLK(CLK), .SE(1'b0), .SI(QN), .QN(QN));"
+      puts $map "endmodule"
     }
   }
+  close $map
+  yosys techmap -map $map_file
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
