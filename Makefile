@@ -61,21 +61,25 @@ signoff-slice: slice-clock-fix
 	signoff run signoff/ltm_slice.toml --out $(BUILD)/signoff/ltm_slice
 
 signoff-top: signoff-slice
-	$(MAKE) top-final
+	$(MAKE) top-timing-fix
 	signoff run signoff/ltm_top.toml --out $(BUILD)/signoff/ltm_top
 
 own-checks:
-	$(MAKE) scan-flush-slice scan-flush-top flat-timing reset-x targets
+	$(MAKE) top-views
+	$(MAKE) scan-flush-slice scan-flush-top flat-timing top-bands reset-x targets
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 HANDOFF = $(BUILD)/handoff
 
-handoff: slice-clock-fix top-final slice-views top-views
+handoff: slice-clock-fix top-timing-fix slice-views top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ltm_slice $(HANDOFF)/ltm_top
 	cp $(addprefix $(SLICE_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/
 	cp $(BUILD)/views/ltm_slice.lef $(BUILD)/views/ltm_slice_*.lib $(HANDOFF)/ltm_slice/
-	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_top/
+	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_top/
 	cp $(TOP_VIEWS_OUT)/ltm_top.lef $(TOP_VIEWS_OUT)/ltm_top_*.lib $(HANDOFF)/ltm_top/
 	$(MAKE) scan-flush-top
 	cp $(BUILD)/scan_flush/top/summary.txt $(HANDOFF)/ltm_top/scan_chains.txt
+	# Flat timing goes with the hand-off whether it passes or not: its summary gives the verdict.
+	-$(MAKE) flat-timing
+	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/ltm_top/flat_timing.txt

@@ -16,14 +16,68 @@ edge, toward the CPU-port injector and the management block. Scan inputs
 and outputs of each slice sit beside its event pins.
 
 Inside the block, signals use M1 to M7. The power grid is on M7, M8 and
-M9, and the block expects each rail fed from a bump in every 50 x 50 um
-tile on M9. Over the slices, a third of the M6 tracks is kept free in
-horizontal bands for the switch's pipe-to-pipe buses. The bands are set in
-the slice floorplan script and left open in the slice's LEF. In the
-picture of the routed top (``runs/ltm_top_route.png``, run top-E) no top wire
-crosses a slice, but no script checks that yet. The block's own LEF (``make top-views``)
-is an abstract that still blocks M6 over the whole die, so it does not yet
-offer the bands to the chip's router; that is an open item.
+M9.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, 1.6 um wide, one for each rail
+every 5.4 um across the whole die. The chip must contact every M9 strap
+along its length at intervals of 10 um or less, from a grid above it that
+drops no more than 1% of the supply at the block's edge. The block's drop
+of 2% (the specification's limit) is judged with each strap fed along its
+whole length, so sparser feed points need a new analysis. The sustained
+workload draws about 800 mW in all, eight slices of 97.8 mW and 15 mW in
+the top, which is about 5 W/mm2 over the slices.
+
+M6 bands
+--------
+
+The switch's pipe-to-pipe buses cross the block on M6 in four horizontal
+bands, two over each row of slices. Each slice keeps a third of its M6
+tracks free there, and the top keeps its own wires, vias, power grid and
+blockages out of the bands from the west edge of the block to the east
+edge, channels and head region included. The block's LEF (``make
+top-views``) blocks M6 everywhere else and leaves the bands open over its
+whole width, from x = 0 to 764.532 um. The table gives the bands as the
+LEF does, in microns from the die's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - over
+   * - 1
+     - 32.914 to 48.114
+     - slices 0 to 3
+   * - 2
+     - 51.282 to 66.482
+     - slices 0 to 3
+   * - 3
+     - 136.018 to 151.218
+     - slices 4 to 7
+   * - 4
+     - 154.386 to 169.586
+     - slices 4 to 7
+
+Each band is 15.2 um high and holds 238 M6 tracks at the 64 nm pitch,
+the first centred 16 nm above its lower edge. The chip may run horizontal
+M6 wires of its own along these tracks straight across the block, keeping
+the kit's spacing to the obstructions at the band edges. M5 and M7 stay
+blocked over the whole block, so a bus can't change layer inside it.
+
+``make top-bands`` checks the routed top and its LEF. Every M6 wire, via,
+patch, power grid shape, pin and cell shape of the top must stay out of
+the bands that the slices' abstracts leave open, each band must be
+blocked for the top's router across the core, and the LEF's M6
+obstructions and pins must leave the bands open and cover the rest of the
+die. ``make top-bands-fault`` shows it failing on copies with one M6 wire
+and one LEF obstruction in a band. The last routed top fails the check,
+because the power grid's M6 via stacks in the head region stand in all
+four bands between x = 737.9 and 760.2 um, where the top's band blockages
+ended at the last column. The blockages now span the whole block, and the
+top has not been routed with them yet.
 
 Clocks and resets
 -----------------

@@ -1,4 +1,4 @@
-"""Hold a placed ltm_slice database and its flow settings to the floorplan and scan targets (run in openroad -python)."""
+"""Hold a placed ltm_slice to the floorplan and scan targets, or a routed ltm_top to the M6 bands (run in openroad -python)."""
 
 import argparse
 import re
@@ -28,6 +28,10 @@ faults = []
 def fail(message):
     faults.append(message)
     print(f"check_floorplan FAIL: {message}")
+
+
+def span(low, high, um):
+    return f"{low / um:.3f} to {high / um:.3f}"
 
 
 def settings(paths):
@@ -346,12 +350,307 @@ def check_supply_pins(block):
             fail(f"supply pin {name} is on {sorted(layers) or 'no layer'}, expected {SUPPLY_LAYER}")
 
 
+def placed(inst, rect):
+    """A rectangle of an instance's master in the block's coordinates."""
+    transform = inst.getTransform()
+    corners = [odb.Point(rect.xMin(), rect.yMin()), odb.Point(rect.xMax(), rect.yMax())]
+    for corner in corners:
+        transform.apply(corner)
+    xs = sorted(corner.x() for corner in corners)
+    ys = sorted(corner.y() for corner in corners)
+    return odb.Rect(xs[0], ys[0], xs[1], ys[1])
+
+
+def slice_bands(block, m6):
+    """The y-ranges that the hardened blocks leave open on M6, merged, in the top's coordinates."""
+    spans = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        covered = sorted((box.yMin(), box.yMax()) for box in master.getObstructions()
+                         if box.getTechLayer() == m6)
+        if not covered:
+            fail(f"{master.getName()} has no M6 obstruction, so its bands are unknown")
+            continue
+        reached = 0
+        for low, high in covered + [(master.getHeight(), master.getHeight())]:
+            if low > reached:
+                rect = placed(inst, odb.Rect(0, reached, master.getWidth(), low))
+                spans.append((rect.yMin(), rect.yMax()))
+            reached = max(reached, high)
+    bands = []
+    for low, high in sorted(spans):
+        if bands and low <= bands[-1][1]:
+            bands[-1] = (bands[-1][0], max(high, bands[-1][1]))
+        else:
+            bands.append((low, high))
+    return bands
+
+
+class BandShapes:
+    """Collects the top's own M6 shapes that reach into a band, each with its location."""
+
+    SHOWN = 20
+
+    def __init__(self, bands, um):
+        self.bands = bands
+        self.um = um
+        self.found = {}
+
+    def add(self, kind, owner, box):
+        for low, high in self.bands:
+            if box.yMin() < high and low < box.yMax():
+                place = (f"{owner}: {kind} at x {span(box.xMin(), box.xMax(), self.um)},"
+                         f" y {span(box.yMin(), box.yMax(), self.um)} um, in the band {span(low, high, self.um)}")
+                self.found.setdefault(kind, []).append((place, box.xMin(), box.xMax()))
+                return
+
+    def report(self):
+        for kind, places in self.found.items():
+            for place, _, _ in places[:self.SHOWN]:
+                fail(place)
+            if len(places) > self.SHOWN:
+                west = min(place[1] for place in places)
+                east = max(place[2] for place in places)
+                fail(f"{len(places) - self.SHOWN} more M6 {kind}s in bands, all {len(places)} between x"
+                     f" {span(west, east, self.um)} um")
+
+
+def via_boxes(via, origin, layer):
+    x, y = origin
+    for box in via.getBoxes():
+        if box.getTechLayer() == layer:
+            yield odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+
+
+def check_top_routing(block, m6, shapes):
+    # Signal wires and vias
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    counted = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                counted += 1
+                if not shape.isVia():
+                    if shape.getTechLayer() == m6:
+                        shapes.add("wire", net.getName(), shape.getBox())
+                    continue
+                via = shape.getTechVia() or shape.getVia()
+                for box in via_boxes(via, shape.getViaXY(), m6):
+                    shapes.add("via", f"{net.getName()} {via.getName()}", box)
+
+        # The path iterator skips patches, so their RECT entries are read from the wire itself.
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode == odb.dbWireDecoder.RECT and decoder.getLayer() == m6:
+                entry = decoder.getJunctionId()
+                x, y = wire.getCoord(entry)
+                offsets = [wire.getData(entry + k) for k in range(4)]
+                shapes.add("patch", net.getName(),
+                           odb.Rect(x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))
+
+    # Power grid
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                counted += 1
+                if not box.isVia():
+                    if box.getTechLayer() == m6:
+                        shapes.add("special wire", net.getName(), box)
+                    continue
+                via = box.getTechVia() or box.getBlockVia()
+                for via_box in via_boxes(via, box.getViaXY(), m6):
+                    shapes.add("special via", f"{net.getName()} {via.getName()}", via_box)
+
+    # Pins, fill, and the cells' and slices' own M6
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer() == m6:
+                    shapes.add("pin", bterm.getName(), box)
+    for fill in block.getFills():
+        if fill.getTechLayer() == m6:
+            shapes.add("fill", "metal fill", fill.getRect())
+    masters = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in masters:
+            boxes = [box for box in master.getObstructions() if box.getTechLayer() == m6]
+            boxes += [box for mterm in master.getMTerms() for mpin in mterm.getMPins()
+                      for box in mpin.getGeometry() if box.getTechLayer() == m6]
+            masters[master.getName()] = boxes
+        for box in masters[master.getName()]:
+            shapes.add("instance shape", f"{inst.getName()} ({master.getName()})", placed(inst, box))
+    if not counted:
+        fail("the top has no wires, so it is not routed")
+    return counted
+
+
+def check_top_obstructions(block, m6, bands, um):
+    """Every band is reserved over the core, and no other M6 obstruction of the top reaches into one."""
+    core = block.getCoreArea()
+    reserved = {band: [] for band in bands}
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() != m6:
+            continue
+        band = (box.yMin(), box.yMax())
+        if band in reserved:
+            reserved[band].append((box.xMin(), box.xMax()))
+        elif any(box.yMin() < high and low < box.yMax() for low, high in bands):
+            fail(f"an M6 obstruction at x {span(box.xMin(), box.xMax(), um)}, y {span(box.yMin(), box.yMax(), um)} um"
+                 f" reaches into a band")
+    for (low, high), pieces in reserved.items():
+        reached = core.xMin()
+        for west, east in sorted(pieces) + [(core.xMax(), core.xMax())]:
+            if west > reached:
+                fail(f"the band {span(low, high, um)} um is not blocked for the top's router from x"
+                     f" {span(reached, min(west, core.xMax()), um)} um")
+            reached = max(reached, east)
+            if reached >= core.xMax():
+                break
+
+
+def lef_layout(path, macro):
+    """SIZE and the PIN and OBS rectangles, by layer, of one macro of a LEF."""
+    size = None
+    rects = {"PIN": {}, "OBS": {}}
+    geometry = None
+    layer = None
+    inside = False
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+        return None
+    for number, line in enumerate(lines, 1):
+        words = line.replace(";", " ;").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1:2] == [macro]
+            continue
+        if not inside:
+            continue
+        if words[:2] == ["END", macro]:
+            inside = False
+        elif geometry is None:
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PORT" or words[0] == "OBS":
+                geometry = "PIN" if words[0] == "PORT" else "OBS"
+                layer = None
+        elif words[0] == "END":
+            geometry = None
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer:
+            numbers = words[3:7] if words[1] == "MASK" else words[1:5]
+            try:
+                x0, y0, x1, y1 = (float(value) for value in numbers)
+            except ValueError:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+                continue
+            rects[geometry].setdefault(layer, []).append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif words[0] != "CLASS":
+            fail(f"{path}:{number}: cannot read '{line.strip()}' in {geometry}")
+    if size is None:
+        fail(f"{path} has no macro {macro} with a SIZE")
+        return None
+    return size, rects
+
+
+def check_top_lef(path, block, bands, um):
+    known = len(faults)
+    die = block.getDieArea()
+    layout = lef_layout(path, block.getName())
+    if layout is None:
+        return
+    size, rects = layout
+    if abs(size[0] - die.dx() / um) > 0.001 or abs(size[1] - die.dy() / um) > 0.001:
+        fail(f"{path} has SIZE {size[0]} by {size[1]}, the die is {die.dx() / um} by {die.dy() / um} um")
+    open_bands = [((low - die.yMin()) / um, (high - die.yMin()) / um) for low, high in bands]
+
+    for geometry, kind in (("OBS", "obstruction"), ("PIN", "pin shape")):
+        for x0, y0, x1, y1 in rects[geometry].get("M6", []):
+            for low, high in open_bands:
+                if y0 < high - 0.0005 and low + 0.0005 < y1:
+                    fail(f"{path}: an M6 {kind} at x {x0:.3f} to {x1:.3f}, y {y0:.3f} to {y1:.3f} um covers the band"
+                         f" {low:.3f} to {high:.3f}")
+
+    # Outside the bands the top's own M6 must stay blocked, over the whole width.
+    blocked = rects["OBS"].get("M6", [])
+    edges = sorted({0.0, size[1]} | {y for rect in blocked for y in (rect[1], rect[3])}
+                   | {y for band in open_bands for y in band})
+    for low, high in zip(edges, edges[1:]):
+        middle = (low + high) / 2
+        if high - low < 0.0005 or any(band_low <= middle <= band_high for band_low, band_high in open_bands):
+            continue
+        reached = 0.0
+        for x0, y0, x1, y1 in sorted(rect for rect in blocked if rect[1] <= middle <= rect[3]):
+            if x0 > reached + 0.0005:
+                break
+            reached = max(reached, x1)
+        if reached < size[0] - 0.0005:
+            fail(f"{path}: M6 is open outside the bands at x {reached:.3f}, y {low:.3f} to {high:.3f} um")
+    if len(faults) == known:
+        print(f"check_floorplan: {path} leaves M6 open in {len(open_bands)} bands,"
+              f" {', '.join(f'{low:.3f} to {high:.3f}' for low, high in open_bands)} um")
+
+
+def check_top(database, lef):
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, database) is None:
+        sys.exit(f"check_floorplan: FAIL, cannot read {database}")
+    block = db.getChip().getBlock()
+    m6 = db.getTech().findLayer("M6")
+    um = block.getDbUnitsPerMicron()
+
+    bands = slice_bands(block, m6)
+    if not bands:
+        fail("no slice leaves an M6 band open")
+    else:
+        print(f"check_floorplan: {len(bands)} M6 bands from the slices,"
+              f" {', '.join(span(low, high, um) for low, high in bands)} um")
+        shapes = BandShapes(bands, um)
+        counted = check_top_routing(block, m6, shapes)
+        shapes.report()
+        kinds = ", ".join(f"{len(places)} {kind}" for kind, places in shapes.found.items())
+        print(f"check_floorplan: {counted} routing shapes of the top, {sum(map(len, shapes.found.values()))}"
+              f" of them on M6 in a band{f' ({kinds})' if kinds else ''}")
+        check_top_obstructions(block, m6, bands, um)
+        check_top_lef(lef, block, bands, um)
+
+    if faults:
+        sys.exit(f"check_floorplan: {len(faults)} faults in {database} and {lef}")
+    print(f"check_floorplan: {database} and {lef} keep the M6 bands open")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("database", help="placed slice (.odb)")
-    parser.add_argument("--config", required=True, help="the slice's flow configuration")
-    parser.add_argument("--outline", required=True, help="the slice's outline")
+    parser.add_argument("database", help="placed slice, or routed top with --top-lef (.odb)")
+    parser.add_argument("--config", help="the slice's flow configuration")
+    parser.add_argument("--outline", help="the slice's outline")
+    parser.add_argument("--top-lef", help="the top's abstract LEF, to check a routed top and its LEF for the M6 bands")
     args = parser.parse_args()
+
+    if args.top_lef:
+        check_top(args.database, args.top_lef)
+        return
+    if not args.config or not args.outline:
+        parser.error("a slice needs --config and --outline")
 
     config = settings([args.config, args.outline])
     depth = int(config.get("COLLISION_DEPTH", "0"))

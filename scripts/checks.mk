@@ -1,9 +1,10 @@
-# Project checks on the databases: scan shift through every chain, and flat timing across both levels.
+# Project checks on the databases: scan shift through every chain, flat timing across both levels, and the
+# top's M6 bands.
 # Each input is a variable, so a check can be pointed at any stage's database.
 
 # Scan shift
 SCAN_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
-SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 SCAN_DIR = $(BUILD)/scan_flush
 SCAN_FLUSH = $(PYTHON) scripts/scan_flush/scan_flush.py
 SCAN_FAULTS ?= si:3 se:5
@@ -47,37 +48,84 @@ scan-flush-fault:
 	done
 
 # Flat timing
-# The SPEF paths may hold {corner}, which becomes slow or fast, for parasitics extracted at each corner
-# (sign-off's own, in OUT/parasitics/CORNER.spef). Databases without a clock tree need FLAT_OPTIONS=--ideal-clocks.
+# Each level's SPEF is sign-off's own extraction, one file a corner: {CORNER} becomes SS or FF ({corner} slow or
+# fast). The top's constraints are first read on the top with its slice views, as its sign-off reads them, so
+# that port figures count from the same clock arrival in both. Databases without a clock tree need
+# FLAT_OPTIONS=--ideal-clocks.
 FLAT_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
-FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-FLAT_SLICE_SPEF ?= $(SLICE_FINAL)/6_final.spef
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+FLAT_SLICE_SPEF ?= $(BUILD)/signoff/ltm_slice/parasitics/{CORNER}.spef
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/ltm_top/parasitics/{CORNER}.spef
+FLAT_SLICE_LIBERTY ?= $(BUILD)/views/ltm_slice_{corner}.lib
+FLAT_JOBS ?= 2
 FLAT_OPTIONS ?=
-FLAT_DIR = $(BUILD)/flat_timing
-FLAT_TIMING = $(PYTHON) scripts/flat_timing/flat_timing.py --slice-netlist $(FLAT_DIR)/ltm_slice.v \
-  --top-netlist $(FLAT_DIR)/ltm_top.v --jobs 2 $(FLAT_OPTIONS)
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_TIMING = $(PYTHON) scripts/flat_timing/flat_timing.py --top-odb $(FLAT_TOP_ODB) --slice-odb $(FLAT_SLICE_ODB) \
+  --slice-netlist $(FLAT_DIR)/ltm_slice.v --top-netlist $(FLAT_DIR)/ltm_top.v --slice-liberty '$(FLAT_SLICE_LIBERTY)' \
+  --jobs $(FLAT_JOBS) $(FLAT_OPTIONS)
+FLAT_SPEF = --slice-spef '$(FLAT_SLICE_SPEF)' --top-spef '$(FLAT_TOP_SPEF)'
 
-flat-timing:
+define flat_netlists
 	$(call write_netlist,$(FLAT_SLICE_ODB),$(FLAT_DIR)/ltm_slice.v)
 	$(call write_netlist,$(FLAT_TOP_ODB),$(FLAT_DIR)/ltm_top.v)
-	$(FLAT_TIMING) --slice-spef '$(FLAT_SLICE_SPEF)' --top-spef '$(FLAT_TOP_SPEF)' --out $(FLAT_DIR)/extracted
+endef
+
+# The summary is $(FLAT_DIR)/summary.txt, and ports.tsv beside it holds each port's worst slack.
+flat-timing:
+	$(flat_netlists)
+	$(FLAT_TIMING) $(FLAT_SPEF) --out $(FLAT_DIR)
 
 # Without parasitics, for databases that have none yet; every figure is labelled as an estimate.
 flat-timing-estimate:
-	$(call write_netlist,$(FLAT_SLICE_ODB),$(FLAT_DIR)/ltm_slice.v)
-	$(call write_netlist,$(FLAT_TOP_ODB),$(FLAT_DIR)/ltm_top.v)
+	$(flat_netlists)
 	$(FLAT_TIMING) --estimate --out $(FLAT_DIR)/estimate
 
-# Three slice nets left out of the SPEF must fail the check, in one mode and corner.
-flat-timing-fault:
-	$(call write_netlist,$(FLAT_SLICE_ODB),$(FLAT_DIR)/ltm_slice.v)
-	$(call write_netlist,$(FLAT_TOP_ODB),$(FLAT_DIR)/ltm_top.v)
-	$(FLAT_TIMING) --slice-spef '$(FLAT_SLICE_SPEF)' --top-spef '$(FLAT_TOP_SPEF)' --out $(FLAT_DIR)/fault \
-	  --modes func --corners slow --drop-slice-nets 3 > $(FLAT_DIR)/fault.log 2>&1; \
+# expect_flat_fault NAME REASON OPTIONS: the check must fail, and for the reason given.
+define expect_flat_fault
+	$(FLAT_TIMING) --out $(FLAT_DIR)/fault_$(1) --modes func --corners slow $(3) > $(FLAT_DIR)/fault_$(1).log 2>&1; \
 	status=$$?; \
-	grep -E "^flat_timing( FAIL)?: " $(FLAT_DIR)/fault.log; \
-	if [ $$status -eq 0 ] || ! grep -q "not fully annotated" $(FLAT_DIR)/fault.log; then \
-	  echo "flat-timing-fault: the missing nets were not caught, see $(FLAT_DIR)/fault.log"; exit 1; \
+	grep -E "^flat_timing( FAIL)?: " $(FLAT_DIR)/fault_$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -Eq "$(2)" $(FLAT_DIR)/fault_$(1).log; then \
+	  echo "flat-timing-fault: $(1) was not caught, see $(FLAT_DIR)/fault_$(1).log"; exit 1; \
+	fi; \
+	echo "flat-timing-fault: $(1) caught"
+endef
+
+# A missing corner of the slice's SPEF, a top database newer than its SPEF, three slice nets left out of the
+# SPEF, and a clock period cut in half must each fail the check.
+flat-timing-fault:
+	$(flat_netlists)
+	$(call expect_flat_fault,missing_spef,is missing,--slice-spef '$(FLAT_SLICE_SPEF).absent' --top-spef '$(FLAT_TOP_SPEF)')
+	mkdir -p $(FLAT_DIR)/fault_stale_spef
+	cp $(FLAT_TOP_ODB) $(FLAT_DIR)/fault_stale_spef/ltm_top.odb
+	$(call expect_flat_fault,stale_spef,is older than,$(FLAT_SPEF) --top-odb $(FLAT_DIR)/fault_stale_spef/ltm_top.odb)
+	rm -f $(FLAT_DIR)/fault_stale_spef/ltm_top.odb
+	$(call expect_flat_fault,dropped_nets,not fully annotated,$(FLAT_SPEF) --drop-slice-nets 3)
+	$(call expect_flat_fault,short_period,setup misses by [1-9][0-9][0-9],$(FLAT_SPEF) --clock-period 444)
+
+# M6 bands
+# The routed top and its LEF must leave the switch's bands open on M6 over the whole block.
+TOP_BANDS_ODB ?= $(TOP_FINAL)/6_final.odb
+TOP_BANDS_LEF ?= $(TOP_VIEWS_OUT)/ltm_top.lef
+TOP_BANDS_DIR ?= $(BUILD)/top_bands
+CHECK_TOP_BANDS = openroad -python -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: top-bands top-bands-fault
+
+top-bands:
+	$(CHECK_TOP_BANDS) $(TOP_BANDS_ODB) --top-lef $(TOP_BANDS_LEF)
+
+# A copy of the database with one M6 wire in a band, and a copy of the LEF with one M6 obstruction over it,
+# must fail the check on both.
+top-bands-fault:
+	mkdir -p $(TOP_BANDS_DIR)
+	openroad -python -no_splash -exit scripts/top_bands_fault.py $(TOP_BANDS_ODB) $(TOP_BANDS_LEF) $(TOP_BANDS_DIR)
+	$(CHECK_TOP_BANDS) $(TOP_BANDS_DIR)/ltm_top.odb --top-lef $(TOP_BANDS_DIR)/ltm_top.lef \
+	  > $(TOP_BANDS_DIR)/fault.log 2>&1; \
+	status=$$?; \
+	grep -E "^check_floorplan( FAIL)?: (band_fault|.*ltm_top.lef: an M6|[0-9]+ faults)" $(TOP_BANDS_DIR)/fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^check_floorplan FAIL: band_fault: wire" $(TOP_BANDS_DIR)/fault.log \
+	    || ! grep -q "^check_floorplan FAIL: .*ltm_top.lef: an M6 obstruction" $(TOP_BANDS_DIR)/fault.log; then \
+	  echo "top-bands-fault: a fault was not caught, see $(TOP_BANDS_DIR)/fault.log"; exit 1; \
 	fi
-	echo "flat-timing-fault: the missing nets were caught"
+	echo "top-bands-fault: the wire and the obstruction in a band were caught"

@@ -3,7 +3,7 @@
 
 TARGETS_DIR = $(BUILD)/targets
 TARGETS_OPENROAD = openroad -python -no_splash -exit
-TARGETS_TOP_ODB ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_[a-z]*.odb)))
+TARGETS_TOP_ODB ?= $(or $(wildcard $(TOP_FINAL)/6_final.odb),$(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_[a-z]*.odb))))
 TARGETS_TOP_CONFIG ?= flow/ltm_top/config.mk
 TARGETS_SLICE_ODB ?= $(SLICE_FINAL)/6_final.odb
 TARGETS_IR_SLICE ?= $(BUILD)/signoff/ltm_slice

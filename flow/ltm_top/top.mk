@@ -36,6 +36,25 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
+# Hold and slew repair on the routed top, against sign-off's extraction of it, in a flow variant of its own
+# whose 6_final.* are the top's final views. The base variant's final database stays as its start.
+TOP_FIX_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/timingfix
+TOP_FINAL = $(TOP_FIX_RESULTS)
+TOP_FIX_PARASITICS = $(BUILD)/signoff/top_base_parasitics
+TOP_FIX_HOLD_MARGIN ?= 15
+
+.PHONY: top-timing-fix
+top-timing-fix: top-final
+	signoff run signoff/ltm_top.toml --only parasitics -D top_final=$(TOP_RESULTS) --out $(TOP_FIX_PARASITICS)
+	mkdir -p $(TOP_FIX_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/6_final.sdc
+	TIMING_FIX_START=$(abspath $(TOP_RESULTS)/6_final.odb) \
+	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
+	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) \
+	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=timing_fix RUN_SCRIPT=$(abspath flow/ltm_top/timing_fix.tcl)
+	$(TOP_ORFS) FLOW_VARIANT=timingfix do-6_report do-gds
+
 # Constraints of every mode on the placed top
 top-early: top-place
 	signoff run signoff/ltm_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/top_early
@@ -63,7 +82,7 @@ top-picture:
 # Layout picture of the routed top, cut to 16 colours to keep it small
 top-route-picture:
 	rm -f $(TOP_DIR)/route_picture.png
-	PICTURE_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath $(TOP_DIR)/route_picture.png) \
+	PICTURE_ODB=$(abspath $(TOP_FINAL)/6_final.odb) PICTURE_FILE=$(abspath $(TOP_DIR)/route_picture.png) \
 	  PICTURE_PIXELS=1400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ltm_top/route_picture.tcl
 	convert $(TOP_DIR)/route_picture.png -colors 16 PNG8:runs/ltm_top_route.png
 
@@ -72,7 +91,7 @@ TOP_VIEWS_OUT = $(BUILD)/handoff_views
 
 top-views:
 	for view in lef slow typical fast; do \
-	  VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) TOP_VIEW_OUT=$(abspath $(TOP_VIEWS_OUT)) VIEW_CORNER=$$view \
+	  VIEW_ODB=$(abspath $(TOP_FINAL)/6_final.odb) TOP_VIEW_OUT=$(abspath $(TOP_VIEWS_OUT)) VIEW_CORNER=$$view \
 	    VIEW_SDC=$(abspath constraints/ltm_top_views.sdc) \
 	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$view RUN_SCRIPT=$(abspath flow/views/top_views.tcl) || exit 1; \
 	done

@@ -5,9 +5,134 @@ set database $::env(VIEW_ODB)
 set out_dir $::env(TOP_VIEW_OUT)
 file mkdir $out_dir
 
+# Abstract LEF
 if {$::env(VIEW_CORNER) eq "lef"} {
   read_db $database
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+
+  # The bloated M6 obstruction would cover the switch's bands, so M6 is rewritten as the die minus the
+  # bands, over the whole width. The bands are the spans that the slices leave open on M6.
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set covered {}
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] eq $m6} {
+        lappend covered [list [$obstruction yMin] [$obstruction yMax]]
+      }
+    }
+    if {![llength $covered]} {
+      error "top_views: [$master getName] has no M6 obstruction, so its bands are unknown"
+    }
+    lappend covered [list [$master getHeight] [$master getHeight]]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set reached 0
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span low high
+      if {$low > $reached} {
+        switch $orient {
+          R0 - MY {
+            lappend spans [list [expr {[$box yMin] + $reached}] [expr {[$box yMin] + $low}]]
+          }
+          MX - R180 {
+            lappend spans [list [expr {[$box yMax] - $low}] [expr {[$box yMax] - $reached}]]
+          }
+          default {
+            error "top_views: [$inst getName] is $orient, and its bands would not be horizontal"
+          }
+        }
+      }
+      set reached [expr {max($reached, $high)}]
+    }
+  }
+
+  # Overlapping bands of neighbouring slices merge.
+  set bands {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $bands] && $low <= [lindex $bands end 1]} {
+      lset bands end 1 [expr {max($high, [lindex $bands end 1])}]
+    } else {
+      lappend bands $span
+    }
+  }
+
+  # A top pin on M6 in a band would short to the chip's wires, so it stops the view.
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[$pin_box getTechLayer] ne $m6} {
+          continue
+        }
+        foreach band $bands {
+          if {[$pin_box yMin] < [lindex $band 1] && [lindex $band 0] < [$pin_box yMax]} {
+            error "top_views: pin [$bterm getName] has an M6 shape in the band at\
+              [ord::dbu_to_microns [lindex $band 0]] um"
+          }
+        }
+      }
+    }
+  }
+
+  # M6 obstructions between the bands, in microns from the die's origin
+  set rects {}
+  set y [$die yMin]
+  foreach band [concat $bands [list [list [$die yMax] [$die yMax]]]] {
+    lassign $band low high
+    if {$low > $y} {
+      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" 0 [expr {double($y - [$die yMin]) / $dbu}] \
+        [expr {double([$die dx]) / $dbu}] [expr {double($low - [$die yMin]) / $dbu}]]
+    }
+    set y [expr {max($y, $high)}]
+  }
+
+  # Written OBS with M6 replaced
+  set file [open $out_dir/$design.lef]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set written {}
+  set in_obs 0
+  set layer ""
+  set placed 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer eq "M6"} {
+        if {!$placed} {
+          lappend written $line {*}$rects
+          set placed 1
+        }
+        continue
+      }
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      if {!$placed} {
+        lappend written "    LAYER M6 ;" {*}$rects
+        set placed 1
+      }
+      set in_obs 0
+    } elseif {$in_obs && $layer eq "M6"} {
+      continue
+    }
+    lappend written $line
+  }
+  if {!$placed} {
+    error "top_views: the abstract has no OBS"
+  }
+  set file [open $out_dir/$design.lef w]
+  puts $file [join $written \n]
+  close $file
+  set listed [lmap band $bands {format "%.3f to %.3f" [expr {double([lindex $band 0] - [$die yMin]) / $dbu}] \
+    [expr {double([lindex $band 1] - [$die yMin]) / $dbu}]}]
+  puts "top_views: M6 left open in [llength $bands] bands, [join $listed {, }] um"
   exit
 }
 

@@ -12,14 +12,9 @@ foreach slice $slices {
   puts "FLAT slice [get_full_name $slice]"
 }
 
-# Constraints of the mode, as the top reads them
-if {$::env(FLAT_CLOCK_TREE)} {
-  set ::clock_tree_built 1
-}
+# Constraints of the mode, as the top's sign-off resolved them
 puts "FLAT sdc begin"
-foreach sdc $::env(FLAT_SDC) {
-  read_sdc $sdc
-}
+read_sdc $::env(FLAT_SDC)
 puts "FLAT sdc end"
 
 # The macros have only a typical view. They take twice the cells' derate, as in the slice's own constraints.
@@ -27,10 +22,6 @@ set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 puts "FLAT macro_views [llength $macros]"
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
-
-if {$::env(FLAT_CLOCK_TREE)} {
-  set_propagated_clock [all_clocks]
-}
 
 # Parasitics, after the constraints, since a load set later is timed wrongly until the SPEF is read again. The
 # top's SPEF comes first: a slice's net that leaves through a port is added to the top net's network, which
@@ -83,28 +74,62 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   puts "FLAT dangling $dangling"
 }
 
+# Clock arrival at the port budgets' reference pins
+foreach name $::env(FLAT_REFERENCE_PINS) {
+  set pin [get_pins $name]
+  puts "FLAT reference [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $name"
+}
+
 # Worst slack
 foreach {check delay} {setup max hold min} {
   puts "FLAT worst $check [worst_slack -$delay] [total_negative_slack -$delay]"
 }
 
-# Paths through the slices' edges
-set edges [get_pins -of_objects $slices]
-foreach {check delay} {setup max hold min} {
-  set paths [find_timing_paths -through $edges -path_delay $delay -group_path_count $::env(FLAT_PATHS) \
-    -endpoint_path_count 1 -sort_by_slack]
+proc list_paths {kind check paths} {
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
-    puts "FLAT crossing $check [get_property $path slack] $start $end"
+    puts "FLAT $kind $check [get_property $path slack] $start $end"
   }
 }
 
-# Worst paths in full, overall and across the slices' edges
+# Worst endpoints, paths through the slices' edges, and paths from and to the top's ports
+set edges [get_pins -of_objects $slices]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+set outputs [all_outputs]
+set registers [all_registers]
+foreach {check delay} {setup max hold min} {
+  set options [list -path_delay $delay -endpoint_path_count 1 -sort_by_slack]
+  list_paths endpoint $check [find_timing_paths {*}$options -group_path_count $::env(FLAT_PATHS)]
+  list_paths crossing $check [find_timing_paths {*}$options -from $registers -through $edges \
+    -group_path_count $::env(FLAT_PATHS)]
+  list_paths port $check [find_timing_paths {*}$options -from $inputs -group_path_count $::env(FLAT_PATHS)]
+  list_paths port $check [find_timing_paths {*}$options -to $outputs -group_path_count $::env(FLAT_PATHS)]
+}
+
+# Worst slack of each data port
+foreach port [concat $inputs $outputs] {
+  puts "FLAT port_slack [get_property $port slack_max] [get_property $port slack_min] [get_full_name $port]"
+}
+
+# Worst paths in full: overall, across the slices' edges and at the ports
 puts "FLAT paths begin"
 foreach delay {max min} {
   report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
   report_checks -through $edges -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -from $inputs -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -to $outputs -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 puts "FLAT paths end"
 puts "FLAT done"

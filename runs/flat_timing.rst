@@ -1,0 +1,311 @@
+Flat timing on run top-E with sign-off's parasitics
+===================================================
+
+``make flat-timing`` timed the top of run E (``base/6_final.odb``) with the
+slice's final database (``clockfix/6_final.odb``) flat, from both levels'
+netlists and sign-off's extraction of each level: ``SS.spef`` at the slow
+corner and ``FF.spef`` at the fast one, from ``build/signoff/ltm_top`` and
+``build/signoff/ltm_slice``. The slice's SPEF is read once for each of the
+eight instances. Each mode (func, shift) and corner (slow, fast) runs in a
+session of its own, four in all, in 647 s on three threads. Every driver
+with a load was annotated in every session.
+
+Port reference
+--------------
+
+The first flat run gave -42.9 ps of setup and -102.4 ps of hold at the
+top's ports, where the top's sign-off gave +5.6 and -22.9 ps. The flat
+session read the top's SDC on the flat netlist, so ``at_mean_arrival``
+took the mean over every register of the design, 52,320 of them inside the
+slices, and picked a slice register as the budgets' reference pin::
+
+    g_slice[7].u_slice/clkbuf_leaf_11_scanner.gated_clk/Y (BUFx24_ASAP7_75t_L)  659.5
+    g_slice[7].u_slice/scanner.g_walker[2].buffer[24]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                        0.0  659.5 v input external delay
+
+The top's sign-off reads the SDC with the slices as hardened blocks, which
+the mean leaves out, so there the budgets count from the top's own 4,369
+registers: mean 790.5 ps at the slow corner, reference pin
+``g_station[3].u_station/g_skid[2].g_entry.entry[1]$_DFFE_PP_/CLK``. Each
+flat session now first reads the mode's SDC in OpenROAD on the top's
+database with the slice's Liberty views and the top's SPEF, with
+``clock_tree_built`` set and propagated clocks, as the top's sign-off does,
+and writes the constraints out with ``write_sdc``. The flat session reads
+that file, so every port delay carries the same reference pin as in the
+top's sign-off. The reference session, alone, gives the same worst slack as
+the top's sign-off (+5.56 and -22.93 ps, func at the slow corner). The
+sequential libraries are read without the ICG's clock condition, as in
+sign-off, so that gated registers stay clocked in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - reference pin
+     - mean of the top's registers (ps)
+     - arrival at the pin, flat (ps)
+   * - func and shift, slow
+     - ``g_station[3]...entry[1]`` (clk), ``u_reg_port/hold_addr[1]`` (reg_clk)
+     - 790.5, 136.6
+     - 737.7 to 841.4, 125.6 to 147.7
+   * - func and shift, fast
+     - ``u_packer/lane[0][106]`` (clk), ``u_reg_port/hold_addr[1]`` (reg_clk)
+     - 517.3, 83.6
+     - 483.7 to 551.0, 77.2 to 89.8
+
+Results
+-------
+
+Worst slack in ps. Ports are paths from the top's data inputs or to its
+outputs, slice edges are paths between registers across a slice's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, all
+     - setup, ports
+     - setup, slice edges
+     - hold, all
+     - hold, ports
+     - hold, slice edges
+   * - func
+     - slow
+     - -11.0
+     - -11.0
+     - +39.8
+     - -24.1
+     - -24.1
+     - -3.7
+   * - func
+     - fast
+     - +181.7
+     - +181.7
+     - +436.6
+     - -29.3
+     - -29.3
+     - +3.1
+   * - shift
+     - slow
+     - +718.7
+     - +789.3
+     - +9,151.8
+     - -24.1
+     - -24.1
+     - -3.7
+   * - shift
+     - fast
+     - +798.7
+     - +838.3
+     - +9,548.6
+     - -29.3
+     - -29.3
+     - +3.1
+
+Before and after, with the top's own sign-off (slices as their views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - first flat run, setup / hold (ps)
+     - flat now, setup / hold (ps)
+     - top's sign-off, setup / hold (ps)
+   * - func, slow
+     - -42.9 / -102.4
+     - -11.0 / -24.1
+     - +5.6 / -22.9
+   * - func, fast
+     - +163.8 / -47.2
+     - +181.7 / -29.3
+     - +181.7 / -29.3
+   * - shift, slow
+     - +718.7 / -45.7
+     - +718.7 / -24.1
+     - +718.7 / -22.9
+   * - shift, fast
+     - +798.7 / -29.4
+     - +798.7 / -29.3
+     - +798.7 / -29.3
+
+Worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - start, end
+   * - setup, func slow
+     - -11.0
+     - ``ev_sojourn[153]``, ``g_slice[1].u_slice/event_in.lane_sojourn[57]`` (also ``ev_queue``
+       -6.5, ``ev_valid`` -5.3, all into slice 1)
+   * - hold, func slow
+     - -24.1
+     - ``exp_tready``, ``u_packer/keep[2]``
+   * - hold, func fast
+     - -29.3, -6.7, -2.2
+     - ``exp_tready`` to ``u_packer/keep[2]``, ``timestamp[14]`` to ``u_time_dist/timestamp[14]``,
+       ``g_station[0]...entry[62]`` to ``g_station[0].u_station/west_rb_wdata[14]/SI``
+   * - hold across slice edges, slow
+     - -3.7
+     - ``g_slice[5].u_slice/postcard.pc_data[113]``, ``g_station[1].u_station/east_pc_data[113]``
+       (three endpoints miss: ``pc_data[113]`` -3.7, ``[110]`` -3.2, ``[116]`` -0.8)
+   * - hold across slice edges, fast
+     - +3.1
+     - ``g_slice[3].u_slice/postcard.pc_data[82]``, ``g_station[3]...g_skid[1].g_entry.entry[82]``
+   * - setup across slice edges, slow
+     - +39.8
+     - ``g_station[1].u_station/west_rb_wdata[17]``, ``g_slice[1].u_slice/registers.request_data[17]``
+
+Shift gives the same hold misses as func, as in the top's sign-off, since
+the scan flops' D arcs keep their hold checks with ``scan_en`` high.
+
+Ports against the top's sign-off
+--------------------------------
+
+Each port's worst flat slack (``ports.tsv``) against the worst row of the
+top's sign-off report (``timing/MODE/CORNER/sta.tsv``) that starts or ends
+at that port, worst of each group, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - slow setup, flat / sign-off
+     - slow hold
+     - fast setup
+     - fast hold
+   * - ``exp_*``
+     - +12.7 / +11.9
+     - -24.1 / -22.9
+     - +181.7 / +181.7
+     - -29.3 / -29.3
+   * - ``timestamp``
+     - +37.3 / +36.6
+     - +41.2 / +42.3
+     - +222.4 / +222.4
+     - -6.7 / -6.7
+   * - ``reg_*``
+     - +789.8 / +789.8
+     - +36.2 / +36.2
+     - +838.4 / +838.4
+     - +11.0 / +11.0
+   * - ``ev_*``
+     - -11.0 / +5.6
+     - +94.0 / +136.0
+     - +235.3 / +244.4
+     - +9.5 / +34.5
+   * - ``scan_in``
+     - +12.0 / +22.7
+     - +60.4 / +61.5
+     - +239.3 / +246.3
+     - +4.0 / +4.0
+   * - ``scan_out``
+     - +227.3 / +228.1
+     - +53.4 / +52.6
+     - +346.2 / +346.2
+     - +32.3 / +32.2
+
+Ports whose paths stay in the top agree port by port within 1.2 ps. Ports
+whose paths enter or leave a slice differ by up to 31.9 ps of setup
+(``ev_sojourn[537]``) and 50.3 ps of hold (``ev_class[30]``), and flat is
+always the worse. The top's sign-off times those paths against the slice's
+Liberty view, and ``write_timing_model`` gives each of the view's arcs one
+table per edge, which matches the slice's late path. The view's setup arcs on
+``ev_*`` then count the capture register's late clock, and its
+clock-to-output arcs the launch register's late clock. For ``pc_data[113]``
+the view gives 366.5 ps (falling, 1.44 fF), where the slice alone, without
+derates, reaches the pin 339.5 ps after its clock early and 365.3 ps late.
+
+Hold of slice 5's postcard into station 1
+-----------------------------------------
+
+The miss is real. At the slow corner::
+
+    654.7 ^ g_slice[5].u_slice/postcard.pc_data[113]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    753.2 v g_slice[5].u_slice/output848/Y (BUFx2_ASAP7_75t_L)
+    804.7 v g_station[1].u_station/east_pc_data[113]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    832.2 ^ g_station[1].u_station/east_pc_data[113]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      8.0  840.2   clock uncertainty
+    -35.2  805.0   clock reconvergence pessimism
+      3.4  808.4   library hold time
+             -3.7   slack (VIOLATED)
+
+The data takes 150.0 ps (98.5 ps inside the slice, 51.5 ps in the
+station), and the capture clock is 142.3 ps after the launch clock once the
+common path is credited. The figures on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow (ps)
+     - fast (ps)
+   * - flat, this endpoint
+     - -3.7
+     - above +3.1 (worst edge: slice 3's ``pc_data[82]``, +3.1)
+   * - top's sign-off on the slice view, this endpoint
+     - +14.8
+     - +16.4 (``pc_data[82]``: +9.2)
+   * - gap between view and flat
+     - 18.5 (data at 823.2 on the view, 804.7 flat)
+     - 6.1 on ``pc_data[82]``
+   * - slice's own sign-off, ``pc_data[113]`` output hold against its 0 ps budget
+     - +93.0
+     -
+   * - top's hold repair margin (``HOLD_SLACK_MARGIN``)
+     - 10
+     - 10
+
+The slice keeps its output 93.0 ps beyond its budget, so the budget is not
+what failed. In the assembled design each slice's registers are clocked
+ahead of the top's: measured flat at the slow corner without derates, their
+mean arrival is 660 to 750 ps against the top's 790.5 ps (slice 5 at 707
+ps), so most of those 93 ps go to that offset. The offset is already in the
+top's sign-off, since the view's arcs start at the slice's clock pin. What
+the top's sign-off does not see is the 18.5 ps by which the view overstates
+the early clock-to-output.
+
+It should be fixed in the top's hold margin. The error lies in the top's
+check, not in the slice, and a tighter slice budget (a negative minimum
+output delay on ``pc_data``) would add delay to 129 outputs in all eight
+slices and take a slice ECO to cover a fault of the view. The top's hold
+repair needs at least 19 ps of view slack on these endpoints, so the
+endpoints that slice outputs feed should get a margin of 25 ps. In the
+top's sign-off, 102 of them lie below 30 ps at the slow corner and 436 at
+the fast corner. The same margin on every top endpoint would reach 4,484
+endpoints at the fast corner.
+
+The setup miss on ``ev_*`` into slice 1 (-11.0 ps flat, +5.6 ps on the
+view) has the same cause on the capture side. It belongs to the top's
+setup margin on the event lanes or to a slice view that carries the early
+clock, and it stays listed in ``signoff/pending``.
+
+Fault cases
+-----------
+
+``make flat-timing-fault`` runs the check four times on broken inputs, func
+at the slow corner, and each run fails for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - the check's line
+   * - slice SPEF of the corner missing
+     - ``flat_timing FAIL: .../SS.spef.absent is missing``
+   * - top database newer than its SPEF
+     - ``flat_timing FAIL: .../ltm_top/parasitics/SS.spef is older than .../ltm_top.odb``
+   * - three nets left out of the slice SPEF
+     - ``24 drivers with loads not fully annotated in func at slow (at most 0)``
+   * - clk timed at 444 ps
+     - ``setup misses by 455.0 ps in func at slow``
+
+Not checked: the typical corner, and hold inside the slices against the
+slice's own sign-off. The sign-off column above takes, for each port, the
+worst of the rows that sign-off lists, one path per endpoint, so a port
+whose endpoint has a worse path from elsewhere can read better there than
+it is. The arrivals of the slices' registers were measured in a separate
+session on the same inputs, outside ``make flat-timing``.

@@ -1,0 +1,139 @@
+Top run E: the two DRC rules
+============================
+
+The sign-off of run top-E failed DRC on two rules in the merged GDS (the
+top's layout with the slice's final GDS inside it)::
+
+  rule/M4.W.3      fail  9807 of 'M4 vertical width may not be an even integer multiple of its
+                         minimum width' at (277.86, 91.84) in ltm_top, (277.00, 91.84) ...
+  rule/V6.S.1-2-3  fail  24839 of 'Min. spacing between V6 : 45nm' at (531.27, 102.33) in
+                         ltm_top, (531.34, 101.25) ...
+
+We matched every marker of both rules against the shapes of that GDS. We
+then reran the top's power grid script in a scratch session on the
+floorplan database and ran the platform's KLayout deck by hand on cut-outs
+of the grid and of the merged GDS. The full sign-off was not rerun.
+
+V6 spacing in the top grid's via stacks
+---------------------------------------
+
+Every one of the 24,839 markers touches a cut of
+``via6_7_544_36_1_8_66_66``. This is the V6 array that pdngen builds where
+the top grid's M2 rails meet its M7 straps (the connect of M2 to M7, which
+has no cut pitch). There are 5,974 of these stacks. Each holds one row of
+eight 32 nm cuts at a 66 nm pitch, so neighbouring cuts stand 34 nm apart.
+The kit's technology LEF allows that, since its V6 spacing table defaults
+to 0.034 um, but the deck checks a single euclidean spacing of 45 nm
+between any two V6 cuts. That one check covers rules S.1 to S.3, whatever
+the number of neighbours. Of the markers, 16,230 lie in the spine, 6,469
+in the head east of the last column and 2,140 in the margins above and
+below the rows. The slices' macro grid joins M6 to M7 with
+``-cut_pitch 0.078`` already. Its 3,008 arrays of 4 x 7 cuts and 24 of
+4 x 2 have no marker, and neither do the 764 signal vias on V6.
+
+The fix is the technology LEF's own M7_M6 via pitch on the top grid's
+stack connect:
+
+.. code-block:: tcl
+
+   add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+
+With it, pdngen gives every stack seven V6 cuts at 78 nm (46 nm apart).
+The pitch applies to each cut layer of the stack, so V2, V3 and V4 drop
+from 15, 10 and 9 cuts to seven each. V5 keeps its single cut, which
+already sets most of the stack's resistance. The same connect on a grid
+with M7 straps at a 5.568 um pitch gave 10,627 stacks, all of seven cuts at
+78 nm, and cut-outs of its spine and of the head's east edge had no
+V6.S.1-2-3 marker. The deck on a 33 x 25 um
+cut-out of the grid around (531.27, 102.33), with the stock connect and
+with the cut pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - stock connect
+     - ``-cut_pitch 0.078``
+   * - V6.S.1-2-3
+     - 861
+     - 0
+   * - V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 (stock rules)
+     - 1,599, 861, 1,320
+     - 861, 615, 1,197
+   * - any other rule
+     - unchanged
+     - unchanged
+
+M4 width at the SRAMs' supply pins
+----------------------------------
+
+The rule flags an M4 shape shorter than 481 nm whose vertical width is an
+even multiple of 24 nm. All 9,807 markers lie exactly on the end edges of
+0.216 x 0.096 um M4 pads of ``via4_5_216_96_2_1_250_58``. These are the
+vias of the slice's own macro grid, placed where its M5 straps cross the
+SRAMs' M4 supply pins. Every marker lies inside an SRAM's footprint (7,633
+on histogram macros and 2,174 on quantile tables, 5,825 in the south row
+and 3,982 in the north). The top's wires, the slice pins and the top grid
+take no part. The merged GDS holds 52,000 of these pads (6,500 in each
+slice), and every one stands alone once all M4 is merged.
+
+With a real SRAM layout each pad would lie inside one of the macro's
+0.096 um supply rails. The kit's fakeram7_128x64 and fakeregfile_128x64
+have no layout, and the GDS merge of both levels leaves them empty::
+
+  [WARNING] LEF Cell 'fakeram7_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+  [WARNING] LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+
+The slice's own sign-off judged the same GDS file (its sha256 matches)
+with the SRAMs as black boxes drawn from their LEF pins. In its DRC windows
+the pads merge into the rails, and its raw deck output has no M4.W.3. At
+the top the SRAMs are cells inside the slice's GDS, not instances of the
+top's database, so nothing is drawn for them. None of the top's 324
+windows holds an SRAM rail, and 49 of them hold 6,170 lone pads.
+
+Drawing the SRAMs' LEF pins into their cells of the merged GDS clears the
+rule but raises another. The kit's abstracts put signal pins 24 nm from the
+end of a supply rail on the same track, so M4.S.2 (40 nm) then fires
+between the rail ends and the pins or the wires that land on them. The
+slice's raw deck output has 98 of these and 30 of M4.W.5 at the same
+abstracts, and its sign-off list has none of them.
+The deck on a 50 x 77 um cut-out over slice 1's quantile table and two of
+its histogram macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - M4.W.3
+     - M4.S.2
+     - M4.W.5
+   * - merged GDS of run top-E
+     - 4,552
+     - 0
+     - 32
+   * - with the SRAMs' supply rails drawn
+     - 0
+     - 254
+     - 32
+   * - with all the SRAMs' LEF pins drawn
+     - 0
+     - 276
+     - 122
+
+No width of a slice pin, a top wire or a grid strap changes these pads,
+and the slice needs no change. The markers come from judging empty SRAM
+cells at the top, where the sign-off command does not take them as the
+black boxes that it takes them for in the slice's own run. The rule's row
+in ``signoff/pending`` is to give this cause as a fault of the command,
+with the slice's own DRC on the same GDS standing in for it (the levels
+check already ties that run to the top).
+
+Not checked
+-----------
+
+We made no new top run and no full sign-off, and the deck ran on cut-outs
+only. The added resistance of the thinner V2 to V4 arrays was not run
+through the IR analysis, though the stacks feed only the top's own cells.
+Whether the command draws the SRAMs at the top when their LEF is named
+under their ``[[macro]]`` entries was not tried. LVS with the SRAM pins
+drawn was not run.
