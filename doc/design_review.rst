@@ -195,3 +195,97 @@ reviewed again against the requirements.
      - minor
      - Every slice port budget has a minimum of 0 ps.
      - slice sign-off timing, ``constraints/ltm_slice_func.sdc``
+
+Review of the overflow ECO
+--------------------------
+
+The specification as changed for the overflow ECO was reviewed in the
+same way. The bench runs named here are those of the ECO's patched
+benches, which the ECO's sign-off configurations (``ltm_slice_eco`` and
+``ltm_top_eco``) run. ``make formal`` includes the proof of the bank's
+overflow rule on the patched RTL, with its fault cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A decay tick lands while a word at 32,767 with a lag of 0 is in the loop. With the shift set against the old epoch and the tag written from the new one, the word ends at 16,384, flagged and tagged with the new epoch, and that tick's halving is lost. The plan did not say which epoch an update uses.
+     - serious
+     - The slice's epoch at the edge that loads the read data register sets the shift, and the bank's copy of the epoch, loaded at the same edge, gives the lag-zero term and the written tag, so a tick falls between two updates of a bank (specification, Bank loop). The RTL patch already worked this way.
+     - ``make formal``: the shift, the lag-zero term and the written tag come from one epoch value, from any register state, failing when the shift takes the older epoch or the tag the newer one; ``ltm_slice_tb +test=halve``: an overflowing update two edges before a tick, read against both allowed results. A sweep of the tick from 2 cycles before to 14 cycles after a saturating event is not covered yet.
+   * - O2
+     - A forced register read of a word at 32,767 goes through the loop with a zero increment. A halving test that ignores the increment halves the word and sets its flag.
+     - serious
+     - The test is gated by the increment, so a forced read leaves the decayed word with its flag (specification and interface, Overflow). The RTL patch already worked this way.
+     - ``make formal``: a zero increment leaves the loop result equal to the decayed source with its flag, failing on a forced read that is tested as an increment of counter 0; ``ltm_slice_tb +test=halve``: a register read of a word at 32,767, forced through the loop after 32 cycles behind updates of its macro, reads it unhalved with flag 0
+   * - O3
+     - Several events of one word arrive within ``W`` of one tick. Ordered against the tick one by one, they let a reference model accept a word in which an event was halved by the tick and an earlier event of the same word was not.
+     - minor
+     - Each bank applies its events in the order in which they were sampled, and a tick takes effect at one point in that order (interface, Histograms and decay).
+     - Not covered yet. The reference model still lets the tick and each update of a word take either order within the window, and it must instead place the tick at one point of each bank's sampled order.
+   * - O4
+     - The plan said both that the loop must keep at least 60 ps of setup slack and that this margin was kept for the ECO, so the floor after the ECO was not stated.
+     - minor
+     - The 60 ps were the ECO's allowance. After the ECO the loop must keep a setup slack of at least 0 ps at the slow corner (specification, Bank loop).
+     - ``make slice-timing`` (bank loop line) on the signed-off and on the ECO database, and ``make flat-timing`` on the ECO databases of both levels: not run yet
+   * - O5
+     - The frozen release wrote bit 63 and bit 31 of ``HIST_DATA0`` as 0, so its netlist has no flip-flops for them. The ECO adds 29 flip-flops a slice that need scan stitching and count against the limit of 3% of the slice's instances.
+     - serious
+     - The specification's Overflow section lists the new flip-flops and the checks that judge them.
+     - The ECO's instance count report, sign-off's equivalence check of the ECO netlist against the patched RTL, ``make scan-flush-slice`` on the ECO netlist and the four-state reset check on the patched RTL: not run yet. ``make reset-x`` reads the frozen RTL only.
+   * - O6
+     - Histograms and decay said that an overflowing event halves its word "instead", although the event is counted, and that the counts are exact, which a halving breaks. Overflow said that flagged counters count at half weight or less, although events after the halving count in full. Aliasing gave 1,400 cycles for a walk and Quantiles and the specification 1,500. Bit 15 of ``HIST_DATA0`` and ``HIST_DATA1`` and bit 31 of ``HIST_DATA1`` were not specified.
+     - minor
+     - Reworded. A pass of one queue takes 43 cycles without traffic, so a walk of a bank takes about 1,400 cycles everywhere. The three bits read 0.
+     - document change; no run measures the walk time
+   * - O7
+     - A counter at 32,766 that takes one event must read 32,767, unhalved and without the flag.
+     - minor
+     - Test
+     - ``ltm_slice_tb +test=halve``: a word loaded to exactly 32,767 reads flag 0, and four lanes on a counter at 32,765; ``ltm_top_tb +test=halve``: words in every slice streamed to 32,765 and topped up to 32,767 and 32,766, read before the overflow; ``make formal``: fails when a counter at 32,766 halves its word
+   * - O8
+     - Every row of the interface's Overflow examples table must be run.
+     - minor
+     - Test
+     - ``ltm_slice_tb +test=halve``: rows 1, 3, 4 and 5 (an overflow, a full word one tick behind touched after the tick, register reads of a full word, and a halved word behind a tick that then takes an event in another counter); ``make formal``: the loop rule for every source word. Row 2 (an event in another counter beside a full one) has no bench case yet.
+   * - O9
+     - Events that are dropped at a full collision queue or arrive while ``CTRL.hist_en`` is clear must never halve a word or set its flag.
+     - minor
+     - Test
+     - Not covered yet
+   * - O10
+     - Four lanes of one cycle hit one word where their order changes the result, and the same case with the lanes swapped.
+     - minor
+     - Test
+     - ``ltm_slice_tb +test=halve``: four lanes on two full counters in a random lane order, and four lanes on one counter; ``ltm_top_tb +test=halve``: four lanes on one counter and two lanes on another in every slice. A four-lane case whose result depends on the order, run with the lanes swapped, is not covered yet, and the two-lane case of ``ltm_slice_tb +test=halve`` accepts both orders although the interface fixes the order.
+   * - O11
+     - A hot word overflows and is updated again 1, 2, 3, 4 and 5 cycles later, so the halved word and its flag come from each forwarding source in turn.
+     - minor
+     - Test
+     - ``ltm_slice_tb +test=halve``: events 1 to 5 edges after the overflowing one on a word at 32,767; ``make formal``: the flag is taken with the counters from the macro and from the loop, write and history registers
+   * - O12
+     - A walker write-back races a halving of its word: once a write carries the flag, no later write of the word may carry 0 until the clear. It was not said whether a forced register read counts as an update for cancelling a write-back.
+     - minor
+     - A forced register read counts as an update for both cancellation rules (specification, Walkers and refresh).
+     - ``ltm_slice_tb +test=halve``: a walker reads a word at 32,767 just after a tick whose overflowing update was sampled two edges before it, and an update reads a halved, lagging word at its write-back edge; ``make formal``: the second read path and the write-back keep bit 63, failing when a write-back clears it. A forced read at a write-back edge is not covered yet.
+   * - O13
+     - A memory clear after a core reset in mid-traffic must clear every flag, a ``HIST_ADDR`` write right after the reset must wait for the clear, and a register domain reset alone must keep the flags.
+     - minor
+     - Test
+     - ``ltm_slice_tb +test=halve``: a core reset after the halvings, then a ``HIST_ADDR`` write at once, which waits for the clear and reads flag 0; ``ltm_top_tb +test=halve``: a core reset clears the flags in every slice. A reset in mid-traffic and a register domain reset alone with flags set are not covered yet.
+   * - O14
+     - A halving between a walker's two passes over a queue must show as 31 in ``QUANTILE`` and in the p99 of the queue's postcards until the next walk.
+     - minor
+     - Stated in the specification (Overflow) and the interface (Quantiles).
+     - Not covered yet. ``ltm_slice_tb +test=halve`` reads the quantiles of halved queues only once the walk has settled.
+   * - O15
+     - An update and a register read of one word in one cycle must give a bit 31 that belongs to the same version of the word as the counters read.
+     - minor
+     - Stated in the interface (Histograms and decay).
+     - ``make formal``: bit 31 of the read comes from the same register as its counters. A bench case is not written yet.

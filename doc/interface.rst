@@ -253,29 +253,107 @@ its memories are being cleared after reset (``STATUS.init_busy``).
 Histograms and decay
 --------------------
 
-Every queue has 32 counters of 15 bits, which saturate at 32,767. A decay
-tick halves every counter of every queue, rounding down. The memories
-apply the halving lazily, when a word is next read, so a decay tick costs
-no cycles. The counts are exact as long as every word is written by an
+Every queue has 32 counters of 15 bits. An event that finds its counter
+at 32,767 first halves the four counters of its word and is then counted
+(see `Overflow`_). A decay tick halves every counter of every queue,
+rounding down. The memories apply the halving lazily, when a word is next
+read, so a decay tick costs no cycles. While every word is written by an
 update, a walker write-back or a forced register read at least once in
-every seven decay ticks (see `Aliasing`_).
+every seven decay ticks (see `Aliasing`_), each counter holds exactly the
+value that these rules give: its events, halved at every decay tick and
+at every overflow of its word since they were counted.
 
 An event and a decay tick that reach the slice within ``W`` = 8 +
 ``COLLISION_DEPTH`` cycles of each other (12 at the chosen depth of 4) are
 ordered freely: the event's count may or may not be halved by that tick.
+The word then ends as if the event came either before or after the tick,
+and that choice also decides whether the event overflows its counter.
 An event sampled more than ``W`` cycles before a tick is halved by it, and
 one sampled more than ``W`` cycles after is not.
 
+The choice is not free for each event on its own. Each bank (``queue[1:0]``)
+applies its events one at a time in the order in which they were sampled
+(see Collisions below), and a tick takes effect at one point in that
+order. The bank's events before that point are halved by the tick and the
+events after it are not, so when an event is halved by a tick, so is every
+event of its bank sampled before it. For example, take events A and B of
+one word, A sampled two cycles before B, and a tick between them. The word
+may end with both halved, with A halved and B not, or with neither
+halved, but never with B halved and A not.
+
 Collisions: two updates of the same word from any lanes, in the same or
-different cycles, are both counted; the order is free. An update and a
+different cycles, are both counted. They are applied one at a time, in the
+order in which their events were sampled, and events of one cycle from
+lane 0 up. The order changes the result only when one of them overflows
+its counter (see `Overflow`_). An update and a
 register or walker read of the same word in the same cycle: the read
 returns the word either with or without that update, the order is free,
-and no update is lost.
+and no update is lost. Bit 31 of ``HIST_DATA0`` always belongs to the same
+version of the word as the four counters read with it.
 
 The register port reads a histogram word through ``HIST_ADDR`` and
 ``HIST_DATA0/1``. The read gives the word as halved to the current epoch,
 and includes every event sampled at least ``W`` cycles before the write to
 ``HIST_ADDR`` reached the slice.
+
+Overflow
+--------
+
+This is the behaviour after the overflow ECO. The signed-off release
+saturated every counter at 32,767 and always read bit 31 of ``HIST_DATA0``
+as 0.
+
+Each accepted event adds exactly one to one counter. An event overflows
+its counter when that counter, halved to the current epoch, is already
+32,767. The slice then halves all four counters of the event's word
+(buckets ``4w`` to ``4w+3`` of the queue, rounding down) and adds the
+event after that, so the event's counter becomes 16,384 and every other
+counter ``c`` of the word becomes ``floor(c/2)``. The word's halved flag is
+set at the same time. The decay to the current epoch comes first, so a
+word that is behind the epoch is decayed before it is tested.
+
+Only a counted event can halve a word. A register read never halves it,
+not even when a counter holds 32,767 and the read goes through the bank's
+update loop. An event that is not counted (histograms disabled, bank queue
+full, slice in reset or clearing its memories) never halves a word or sets
+its flag.
+
+.. list-table:: Overflow examples, counters 0 to 3 of one word
+   :header-rows: 1
+
+   * - word before
+     - event or access
+     - word after
+   * - 32,767, 1,201, 0, 9, flag 0
+     - event in counter 0
+     - 16,384, 600, 0, 4, flag 1
+   * - 32,767, 1,201, 0, 9, flag 0
+     - event in counter 1
+     - 32,767, 1,202, 0, 9, flag 0
+   * - 32,767, 1,201, 0, 9, flag 0, one decay tick behind
+     - event in counter 0
+     - 16,384, 600, 0, 4, flag 0 (decayed to 16,383 first)
+   * - 32,767, 1,201, 0, 9, flag 0
+     - register read
+     - 32,767, 1,201, 0, 9, flag 0
+   * - 16,384, 600, 0, 4, flag 1
+     - decay tick, then event in counter 2
+     - 8,192, 300, 1, 2, flag 1
+
+Every event is tested on its own and halves its word at most once, also
+when several events of one word arrive together. Four events in counter 0
+of a word that holds 32,766 there, on lanes 0 to 3 of one cycle, leave
+32,767, then 16,384 with the halving, then 16,385 and 16,386.
+
+The flag shows in bit 31 of ``HIST_DATA0``. It stays set through later
+events, decay ticks, walker write-backs, register reads and a register
+domain reset alone, and only the memory clear after a core reset clears
+it. Histogram words are not writable, so no register write clears it. A
+set flag tells software only that the word's four counters were halved at
+least once since the clear. The events counted before the last halving
+weigh half or less against the queue's other words, while events after it
+count at full weight, so the flag does not say how much of a counter is
+scaled.
 
 Quantiles
 ---------
@@ -286,11 +364,14 @@ second pass finds, for each of ``p`` = 500, 900, 990 and 999, the smallest
 bucket ``b`` for which ``1000 * (counter 0 + ... + counter b) >= p * N``.
 These four buckets are written to the queue's entry in the quantile table,
 with ``valid`` set when ``N`` is non-zero. With ``N`` zero all four buckets
-are 0 and ``valid`` is 0. If updates or a decay tick change the queue
-between the two passes, a percentile that the second pass does not reach
-is written as 31; the next walk corrects it. When the slice is idle, every
-entry matches the histogram within one walk of the whole bank (about 1,500
-cycles with no traffic, see the specification).
+are 0 and ``valid`` is 0. If updates, an overflow or a decay tick change
+the queue between the two passes, a percentile that the second pass does
+not reach is written as 31. The ``QUANTILE`` entry and the p99 in the
+queue's postcards keep that value until the next walk corrects it. The
+walker uses the counters as they are, so the events counted in a word
+before its halving weigh half in the queue's quantiles. When the slice is
+idle, every entry matches the histogram within one walk of the whole bank
+(about 1,400 cycles with no traffic, see the specification).
 
 A copy of each queue's p99 bucket is kept in flip-flops and written
 together with the table. Postcards read this copy, so postcards never wait
@@ -504,12 +585,12 @@ Slice registers (``0x0k00 + offset``)
      - ``HIST_DATA0``
      - RO
      - 0
-     - bits 14:0 counter 0, bits 30:16 counter 1 of the word read
+     - bits 14:0 counter 0, bits 30:16 counter 1, bit 31 halved flag of the word read, bit 15 reads 0
    * - 0x06
      - ``HIST_DATA1``
      - RO
      - 0
-     - bits 14:0 counter 2, bits 30:16 counter 3
+     - bits 14:0 counter 2, bits 30:16 counter 3, bits 15 and 31 read 0
    * - 0x08 to 0x0F
      - ``THRESHOLD[c]``
      - RW

@@ -35,7 +35,7 @@ interleaved over four banks by ``queue[1:0]``, and each bank holds its
    * - 62:60
      - decay epoch tag
    * - 63
-     - spare, written 0
+     - halved flag, set when an overflow halves the word (see `Overflow`_)
 
 .. list-table:: Addressing an event
    :header-rows: 1
@@ -108,9 +108,10 @@ Bank loop
 The loop register closes on itself in one cycle. The word comes either
 from the read data register or from the newest in-flight result for the
 same word, its counters are shifted right by ``(epoch - tag) mod 8``, the
-tag is set to the epoch, and the selected counter is incremented with
-saturation at 32,767. A forced register read goes through the same loop
-with an increment of zero.
+tag is set to the epoch, and the selected counter is incremented. When the
+increment would take that counter past 32,767, the word is halved first
+(see `Overflow`_). A forced register read goes through the same loop with
+an increment of zero.
 
 An update's read is captured at edge ``r`` and its write at ``r+4``. A read
 captured at ``r+4`` or earlier does not see that write, so an update must
@@ -125,9 +126,23 @@ them or the macro's word there, and no second history register is kept.
 Only the result in the loop register itself is selected inside the loop.
 The shift amount (epoch less the source's tag) and the counter to
 increment are registered in the same stage, so the loop itself is a 2:1
-select, a shifter by a registered amount and a saturating incrementer.
-Each bank keeps its own registered copy of the epoch, so a tick reaches
-the banks one cycle after the slice samples it.
+select, a shifter by a registered amount, an incrementer and the overflow
+select.
+
+One epoch value serves each update. The shift amount is the slice's epoch
+at the edge that loads the read data register, less the source's tag. Each
+bank keeps its own registered copy of the epoch, which keeps the
+slice-wide wire out of the loop, and that copy is loaded at the same edge.
+During the loop cycle the copy is the tag that the loop writes, and the
+lag-zero term of the overflow test comes from the registered shift, so the
+shift, the test and the written tag always agree. A tick that lands while
+a word is in the loop therefore takes effect in the bank between two of
+its updates. Every update whose read data register is loaded before the
+slice's epoch changes is decayed, tested and tagged against the old epoch,
+and every later update against the new one, which halves the earlier
+results once more when it takes them. A bank applies its events in the
+order in which they were sampled (see `Collision queues`_), so a tick falls
+at one point in that order for all the words of the bank.
 
 A read and a write of one address at one edge return X from the macro.
 The issue stage therefore does not read when an update writes the same
@@ -136,9 +151,97 @@ or register read waits a cycle in that case too. A pending walker
 write-back of a word is cancelled when an update reads that word at the
 write-back edge, and the update then reads normally.
 
-The loop must keep at least 60 ps of setup slack at the slow corner after
-routing, because the overflow change planned after sign-off adds a
-saturation test and a four-way halve inside it.
+The signed-off design kept at least 60 ps of setup slack in the loop at
+the slow corner after routing. Those 60 ps were an allowance for the
+overflow ECO, which the flow held by timing the loop register with 60 ps
+more setup uncertainty than sign-off uses. After the ECO the allowance may
+be spent, and the loop must keep a setup slack of at least 0 ps at the
+slow corner, like every other path at sign-off. The ECO places its test
+and its halving beside the shifter to spend as little of the allowance as
+it can. ``make slice-timing`` reports the loop's slack on its own line, and
+it is compared on the signed-off database and on the ECO's database. Flat
+timing (``make flat-timing``) on the ECO's databases of both levels then
+times the loop in all eight slice instances.
+
+Overflow
+~~~~~~~~
+
+This is the rule after the overflow ECO. The signed-off release saturated
+each counter at 32,767 and wrote bit 63 as 0.
+
+Every update adds exactly one to one counter of its word. Events are never
+merged: each bank issues one update a clock, and events of one word from
+several lanes, in the same or different cycles, pass through the collision
+queue and the forwarding path one at a time. An update would saturate its
+counter when that counter, after the word is decayed to the current epoch,
+is 32,767. All four counters of the word are then halved (shifted right by
+one, rounding down), and after that the selected counter is incremented,
+so the event is still counted. The selected counter becomes 16,384, every
+other counter ``c`` becomes ``floor(c/2)``, and the word's halved flag (bit
+63) is set. The order inside the loop is decay by ``(epoch - tag) mod 8``,
+then the test and the halving, then the increment, and the tag is set to
+the epoch as before. A forced register read has no increment and never
+halves a word.
+
+For example, take a word with counters 32,767, 1,201, 0 and 9 and a tag
+equal to the epoch. An event in counter 0 leaves 16,384, 600, 0 and 4 with
+the flag set. An event in counter 1 leaves 32,767, 1,202, 0 and 9, because
+only the incremented counter is tested. If the same word were one tick
+behind, the decay would first make its counters 16,383, 600, 0 and 4, and
+an event in counter 0 would leave 16,384, 600, 0 and 4 without a halving.
+
+Only a word without lag can hold 32,767 after its decay, and for such a
+word the loop's source already is the decayed word. We therefore take the
+test (the selected counter's 15 bits all ones and a lag of zero) and the
+halved counters from the source, in parallel with the shifter, and the
+loop gains a 2:1 select ahead of the loop register. The flag travels with
+the counters. The read data register takes it from the macro's word or the
+forwarded result, the loop register sets it on a halving, and the write,
+history, second read and write-back registers carry bit 63 unchanged. A
+hot word updated every clock therefore sees the halved counters and the
+flag of the update before it, and each update is tested on its own, so it
+halves the word at most once.
+
+The flag is sticky. Updates, decays, walker write-backs and forced register
+reads keep it, and only the memory clear after a core reset, which writes
+zero words, clears it. A register domain reset alone does not reach the
+banks and leaves it set. Histogram words are not writable over the
+register port, so no register write clears it. Once a write of a word
+carries the flag, every later write of that word carries it until the
+clear, because a walker's write-back is cancelled whenever an update could
+have written the word after the walker's read (see `Walkers and refresh`_).
+A register read shows the flag in bit 31 of ``HIST_DATA0``, taken from the
+same register as the counters that it returns (see *Saguaro-LTM
+interface*, Overflow).
+
+Only a counted event can halve a word. Events dropped at a full collision
+queue, and events that arrive while ``CTRL.hist_en`` is clear, never reach
+a bank, so they neither halve a word nor set its flag.
+
+Walkers and the quantile table use the counters as they are. After a
+halving, the quantiles of the queue are computed from the halved word, in
+which the events counted before the halving weigh half against the
+queue's other words and later events weigh in full. A halving between a walker's two passes over a queue lowers
+the sums of the second pass below the ``N`` of the first, so a percentile
+that the second pass no longer reaches is written as 31, as for any other
+change between the passes. The queue's ``QUANTILE`` entry and the p99 that
+its postcards carry keep that value until the walker's next pass. Software
+can read the flag to find halved words. Postcards are unchanged otherwise.
+
+The frozen release never held bit 63 in a register. Its bank carried 63
+bits and wrote a constant 0 to the macro, and bit 31 of ``HIST_DATA0`` was
+a constant 0, so the signed-off netlist has no flip-flop for either. The
+ECO adds seven flip-flops a bank for the flag (read data, loop, write,
+history, second read data, second read result and write-back registers)
+and one for bit 31 of ``HIST_DATA0``, 29 a slice, beside the overflow test,
+the halved counters and the final select. The new flip-flops are scan
+flip-flops and must be stitched into the slice's eight chains, and every
+added or changed cell counts against the ECO's limit of 3% of the slice's
+instances. The ECO is judged by its instance count report, which gives
+that share, by sign-off's equivalence check of the ECO netlist against the
+patched RTL in the ECO configuration, by the scan shift check through
+every chain of the ECO netlist, and by the four-state reset check on the
+patched RTL.
 
 Walkers and refresh
 ~~~~~~~~~~~~~~~~~~~
@@ -161,6 +264,12 @@ write-back edge. Updates that read the word between the two edges write
 later, with their own decayed result, so nothing is lost. A cancelled
 write-back is tried again on the next pass.
 
+A forced register read counts as an update for both cancellation rules.
+It is issued into the loop like an update, so it cancels a write-back of
+its word when it is in flight at the walker's read or reads the word at
+the write-back edge, and it writes its own decayed word, with the flag
+that it read, four edges after its read.
+
 A register read of a histogram word goes ahead of the walker on the second
 read path. When it has waited 32 cycles there, it takes the next update
 slot ahead of the collision queue head, goes through the loop as a zero
@@ -179,8 +288,8 @@ into ``N`` (20 bits), and the second accumulates them in bucket order and
 records, for each ``p`` of 500, 900, 990 and 999, the first bucket where
 ``1000 * cumulative >= p * N``. ``p * N`` is formed after the first pass
 with shifts and adds. The walker then writes the queue's entry to the
-quantile table. With no traffic a pass of one queue takes about 45 cycles,
-so a bank is walked in about 1,500 cycles.
+quantile table. With no traffic a pass of one queue takes about 43 cycles,
+so a bank is walked in about 1,400 cycles.
 
 Each walker raises a flag when it finishes a pass over its 32 queues. At
 every decay tick, each bank whose flag is clear adds one to
@@ -225,7 +334,8 @@ Reset and memory clear
 
 The slice's ``rst_n`` is synchronous. After it ends, the slice clears all
 nine macros in parallel, one address a cycle for 128 cycles, with zero
-counters and tag 0, and resets the epoch and the p99 copy. During the
+words (counters, tag and halved flag), and resets the epoch and the p99
+copy. During the
 clear, events are ignored, and writes to ``HIST_ADDR`` and reads of
 ``QUANTILE`` wait until it ends. Other registers answer, so
 ``STATUS.init_busy`` can be polled.
@@ -402,6 +512,60 @@ IR drop
 The 3% static drop is shared as 1% inside the slice and 2% in the top.
 Each slice draws about 21.5 mW of macro power (2.5 mW per 1R1W macro, 1.5
 mW for the quantile table) and an estimated 15 mW of logic.
+
+Power
+~~~~~
+
+The plan estimated 36.5 mW a slice in the sustained workload, the macro
+figures above and 15 mW of logic, and about 300 mW for the top. Sign-off of
+run slice-D with its clock pin repair (commit ``c704376``) measured 97.8 mW a
+slice at the typical corner with extracted parasitics, and the top's run E
+measured 796.9 mW, which is eight slices and 14.6 mW of the top's own logic.
+The static drop inside the slice was judged at the measured power and is
+0.77%.
+
+.. list-table:: Slice power in the sustained workload, run slice-D with its clock pin repair (mW)
+   :header-rows: 1
+
+   * - part
+     - plan
+     - measured
+   * - macros, by their Liberty models
+     - 21.5
+     - 52.9
+   * - macro figures of the limits, added by sign-off
+     - none
+     - 21.5
+   * - clock tree and clock gates
+     - 15 for all logic
+     - 8.5
+   * - flip-flops
+     -
+     - 9.0
+   * - other logic
+     -
+     - 5.9
+   * - total
+     - 36.5
+     - 97.8
+
+Most of the difference is in the macros. The register file and SRAM
+models charge 1.345 pJ for every clock edge on each clock pin, whether or
+not the port is enabled, and every macro pin is clocked in every cycle, so
+a register file draws 6.2 mW and the quantile table 3.2 mW. Sign-off then
+adds the 2.5 mW and 1.5 mW that the IR budget takes for each macro on top
+of that model power. The macro figures rest on the abstract fakeram
+models and are estimates.
+
+The logic draws 23.4 mW, 1.6 times the estimate, and most of it is clock.
+The tree, built of ``BUFx24`` buffers, draws 8.5 mW, and the flip-flops'
+clock pins about 7.3 mW of the 9.0 mW sequential power. In this workload
+six of the nine clock gates (the four banks, the walkers and the event
+counters) are open in every cycle, and 751 flip-flops have no gate, so on
+average only 21% of the flip-flop clock pins are held off. Leakage is
+1.2 mW, 94% of it in the macros. The record *Slice power in the sustained
+workload* gives the power by unit and gate, and the changes that would
+remove about 31 mW a slice.
 
 Sizes
 -----

@@ -271,7 +271,7 @@ the early clock-to-output.
 It should be fixed in the top's hold margin. The error lies in the top's
 check, not in the slice, and a tighter slice budget (a negative minimum
 output delay on ``pc_data``) would add delay to 129 outputs in all eight
-slices and take a slice ECO to cover a fault of the view. The top's hold
+slices and take a change of the signed-off slice to cover a fault of the view. The top's hold
 repair needs at least 19 ps of view slack on these endpoints, so the
 endpoints that slice outputs feed should get a margin of 25 ps. In the
 top's sign-off, 102 of them lie below 30 ps at the slow corner and 436 at

@@ -6,7 +6,7 @@ spread over the banks, against the plan's 36.5 mW (21.5 mW of macros and
 15 mW of logic). The top draws 796.9 mW, eight slices and 14.6 mW of its own
 logic. We took the slice apart to find where the power goes. Nothing was
 rebuilt and no RTL was changed. Every figure here comes from the full
-sign-off of run slice-D with its clock pin ECO (commit ``c704376``,
+sign-off of run slice-D with its clock pin repair (commit ``c704376``,
 SIGNOFF PASS), whose database is the slice's final one.
 
 What we read from that run's sign-off folder:
@@ -47,7 +47,7 @@ which sign-off adds to each macro on top of its Liberty power. The macro
 figure therefore holds each macro twice, once by its model and once by the
 budget's figure.
 
-.. list-table:: Slice power by kind, run slice-D with its clock pin ECO (mW)
+.. list-table:: Slice power by kind, run slice-D with its clock pin repair (mW)
    :header-rows: 1
 
    * - kind
@@ -232,7 +232,7 @@ gate's output through the tree to the flip-flops and macros behind it. A
 gate's enable duty is its gated clock's transitions against the root
 clock's (2.252e9 a second in ``activity.tcl``).
 
-.. list-table:: Clock gates in the workload, run slice-D with its clock pin ECO
+.. list-table:: Clock gates in the workload, run slice-D with its clock pin repair
    :header-rows: 1
 
    * - gate
@@ -366,7 +366,7 @@ have. The saving is the registers' own power, their share of their tree
 and the logic behind them that would stop toggling, times one less that
 duty.
 
-.. list-table:: Candidates for gating, estimated from the activity of run slice-D with its clock pin ECO (mW)
+.. list-table:: Candidates for gating, estimated from the activity of run slice-D with its clock pin repair (mW)
    :header-rows: 1
 
    * - module, registers
@@ -499,7 +499,7 @@ the event data. Another 4,002 sit on scan paths (0.29 mW).
 Leakage
 -------
 
-.. list-table:: Leakage by threshold voltage, run slice-D with its clock pin ECO (uW)
+.. list-table:: Leakage by threshold voltage, run slice-D with its clock pin repair (uW)
    :header-rows: 1
 
    * - cells

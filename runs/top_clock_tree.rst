@@ -78,3 +78,116 @@ What is still open: at the fast corner the head region stays up to 90 ps
 behind the median (``u_time_dist``), since its leaves have no on-time leaf
 near, and hold repair leaves the misses on the ``timestamp`` inputs into
 ``u_time_dist``. The figures of the final top run are in ``runs.rst``.
+
+Insertion, split by level
+-------------------------
+
+``scripts/clock/insertion.tcl`` measures the clock's arrival at every
+register and memory clock pin of a routed database with sign-off's SPEF,
+one corner a session. The slice's own tree (slice-D with its clock pin
+repair, ``SS.spef`` and ``FF.spef`` of its sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - slow
+     - 6,566
+     - 102.2
+     - 297.3
+     - 350.7
+   * - fast
+     - 6,566
+     - 63.3
+     - 189.1
+     - 243.0
+
+The slice's own insertion is under the 350 ps at which a new slice tree
+would pay, so the slice keeps its tree. The top of run top-E, root to each
+part, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - slice clock pins
+     - 8
+     - 412.3
+     - 459.4
+     - 499.5
+   * - stations
+     - 2,824
+     - 812.7
+     - 843.6
+     - 896.5
+   * - packer
+     - 1,038
+     - 820.4
+     - 831.0
+     - 871.7
+   * - time distribution
+     - 114
+     - 837.7
+     - 871.6
+     - 874.4
+
+The top's registers sit about 300 ps after the slice
+clock pins, which is the slice's own insertion, so the tree builder
+balanced them against the slices' registers as intended. What stays long
+is the 412 to 500 ps from the port to the slice pins: the tree starts from
+the centroid of all sinks, halfway along the 764 um die, and the port is
+at the east edge.
+
+Head branch
+-----------
+
+The clock enters beside the head, but the head's registers came back from
+the centroid last: at the fast corner ``u_time_dist`` and ``u_top_regs``
+were 85 ps after the stations (585 against 500 ps), and the tree stage's
+hold repair stopped at -42.7 ps with 430 buffers (run top-F, the new grid
+and synthesis with the stock tree). The clock stage now gives the head's
+388 sinks a branch of their own at the port (``pre_cts.tcl``), and after
+the tree a chain of buffers ahead of that branch brings the head's median
+register to the spine's (``post_cts.tcl``). Run top-G, the same database
+with the head branch, at the tree stage with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - head median vs spine (fast)
+     - setup (slow)
+     - hold (fast)
+     - failing hold endpoints
+     - hold buffers at the tree stage
+   * - top-F
+     - +85 ps
+     - -2.4 ps
+     - -42.4 ps
+     - 77
+     - 430
+   * - top-G
+     - +14 ps (509.7 against 495)
+     - +7.6 ps
+     - +0.2 ps
+     - 0
+     - 57
+
+The head branch took 3 buffers (head median 734.1 ps before, 784.3 after,
+spine 780.6 ps at the slow corner). Top-F's routing was stopped in favour
+of top-G.
+
+What was not done: a trunk of our own along the spine with a tap a column.
+The port-to-slice-pin insertion of about 400 ps at the slow corner is the
+stock tree's, and the registers' median stays near 750 ps. A trunk would
+shorten the first and so the second, but every register would still have
+to follow the slices' own 300 ps, and the head branch alone cleared the
+hold misses that the tree caused.

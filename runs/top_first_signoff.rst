@@ -2,10 +2,10 @@ Top run E: first routed top and first full sign-off
 ===================================================
 
 Run E took the top from synthesis to GDS with the flow of commit
-``80d39cc`` on the views of slice run D (before the slice's clock pin ECO),
+``80d39cc`` on the views of slice run D (before the slice's clock pin repair),
 then merged the slice's final GDS into the top's and ran ``signoff run
 signoff/ltm_top.toml`` on ``6_final.odb`` with the slice views written from
-the ECO database. The ECO moved one register's clock pin inside the slice,
+the repaired database. The repair moved one register's clock pin inside the slice,
 so the two sets of views differ in the arcs of one timestamp input.
 
 Global routing ended with 0 overflow (11.9% of the resources used, none
@@ -79,14 +79,15 @@ analysed by a run of its own. By estimate, eight slices of 97.8 mW draw
 about 5 W/mm² through the top's M7 to M9 straps (0.544, 1.6 and 1.6 um
 every 10.8 um), fed at the 70 pin shapes on M9, so the grid needs wider or
 denser straps. The plan's budget was about 300 mW for the whole top
-(2.6 W/mm²), and the measured 796.9 mW is 2.7 times that: the plan's
-estimate for the slice logic (15 mW) is far below the 76 mW that the slice
-logic draws in the sustained workload. The grid and the budget both need
-revisiting. The hold
-and slew misses need an ECO on the routed top. Each miss stands in
+(2.6 W/mm²), and the measured 796.9 mW is 2.7 times that. The
+slice logic was read here as 76 mW, the slice's 97.8 mW less the plan's
+macros. The later breakdown by kind (record of the slice's power) shows
+23.4 mW of logic and 74.4 mW of macros, whose models charge every clock
+edge. The grid and the budget both need revisiting. The hold
+and slew misses need a repair stage on the routed top. Each miss stands in
 ``signoff/pending``.
 
-Own checks on the final databases (slice after its ECO, top of run E):
+Own checks on the final databases (slice after its clock pin repair, top of run E):
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,17 @@ the M9 straps stay the block's supply pins. V6 arrays take a cut pitch of
 0.078 um, which the deck's 45 nm V6 spacing needs (see the record of the
 top's DRC).
 
+The dense M7 lies only over the slices, as stripes of the slices' own
+macro grid, which takes M7 over them in place of the top's straps. The
+spine and the head keep the top's 10.8 um pitch. Run top-G had the dense
+pitch over the whole die, which doubled the M2 to M7 via stacks in the
+spine and head (10,627 stacks): its detailed routing was left with 12
+stubborn M3 spacing markers, every one between a signal wire and a stack's
+M3 landing in the head or the spine, and its memory rose to 35 GB by the
+21st stubborn-tile iteration, when it was killed for memory after 93
+minutes. Run top-E, with the same stack pitch as now, routed to 0 markers
+in 64 minutes and 20 GB.
+
 The bands cost the head its rows: its M2 rails reach M7 only through M6,
 which the bands exclude, so pdngen stopped with PDN-0179 on the rows in
 the bands east of the slices. The band reservation now removes those rows
@@ -48,10 +59,10 @@ and their tap cells (232 rows, 580 tap and end cells).
 Trial
 -----
 
-We built the grid on run top-E's floorplan with ``pdngen`` and ran the
+We built each grid on a floorplan of the top with ``pdngen`` and ran the
 same drop analysis as sign-off on it, with the slices at their sign-off
 power (97.8 mW each) and the M9 straps as sources. The top's own cells,
-15 mW in all, were left out of this trial.
+15 mW in all, were left out of these trials.
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +73,14 @@ power (97.8 mW each) and the M9 straps as sources. The top's own cells,
    * - run top-E (M7 every 10.8 um, M8 and M9 every 10.8 um)
      - 7.42% (sign-off)
      - 6.21% (sign-off)
-   * - M7 every 5.568 um hugging each slice's centre, M8 and M9 every 5.4 um
+   * - M7 every 5.568 um over the whole die, M8 and M9 every 5.4 um (run top-G)
      - 1.64% (trial)
      - 1.71% (trial)
+   * - M7 every 5.568 um over the slices only, 10.8 um elsewhere (run top-H)
+     - 1.64% (trial)
+     - 1.72% (trial)
 
-The trial's sum with the slice's own 0.77% is 2.48%, within the 3% that
+The trial's sum with the slice's own 0.77% is 2.49%, within the 3% that
 ``make targets-ir`` holds. The sign-off figures of the run that uses this
 grid are in ``runs.rst``.
 

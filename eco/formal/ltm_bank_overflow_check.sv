@@ -2,6 +2,7 @@
 
 module ltm_bank_overflow_check (
   input logic        clk,
+  input logic [2:0]  epoch,
   input logic [2:0]  bank_epoch,
   input logic [3:0]  issue_increment,
 
@@ -56,6 +57,12 @@ module ltm_bank_overflow_check (
     end
   endfunction
 
+  function automatic logic [59:0] decayed(input logic [59:0] counters, input logic [2:0] lag);
+    for (int k = 0; k < 4; k++) begin
+      decayed[15*k +: 15] = counters[15*k +: 15] >> lag;
+    end
+  endfunction
+
   function automatic logic one_hot_or_zero(input logic [3:0] value);
     one_hot_or_zero = (value & (value - 4'd1)) == 4'd0;
   endfunction
@@ -84,9 +91,35 @@ module ltm_bank_overflow_check (
   logic [63:0] second_data_before;
   logic [63:0] second_result_before;
 
+  // epoch of each update
+  logic [2:0]  candidate_tag;
+  logic [2:0]  candidate_tag_before;
+  logic [2:0]  fetch_epoch;
+  logic        tick_at_fetch;
+  logic [2:0]  source_tag;
+  logic [2:0]  one_epoch_lag_before;
+  logic [2:0]  one_epoch_before;
+
   // loop inputs of this cycle
   assign source_counters = fetch_from_loop ? loop_value[59:0] : fetch_value;
   assign source_halved = fetch_from_loop ? loop_value[63] : fetch_halved;
+
+  // Tag of the word that the read data register takes at the next edge. A word from the loop register is
+  // judged by its own tag once it is there.
+  always_comb begin
+    candidate_tag = (read_word[0] ^ read_word[3]) ? macro_rdata[1][62:60] : macro_rdata[0][62:60];
+    if (select_next[2]) begin
+      candidate_tag = loop_value[62:60];
+    end
+    if (select_next[3]) begin
+      candidate_tag = write_value[62:60];
+    end
+    if (select_next[4]) begin
+      candidate_tag = history1_value[62:60];
+    end
+  end
+
+  assign source_tag = fetch_from_loop ? loop_value[62:60] : candidate_tag_before;
 
   // state at the last bank clock edge
   always_ff @(posedge clk) begin
@@ -111,6 +144,11 @@ module ltm_bank_overflow_check (
     second_macro_before <= (second_read_word[0] ^ second_read_word[3]) ? macro_rdata[1] : macro_rdata[0];
     second_data_before <= second_data_value;
     second_result_before <= second_result_value;
+    candidate_tag_before <= candidate_tag;
+    fetch_epoch <= epoch;
+    tick_at_fetch <= epoch != bank_epoch;
+    one_epoch_lag_before <= fetch_epoch - source_tag;
+    one_epoch_before <= fetch_epoch;
   end
 
   always_comb begin
@@ -125,6 +163,24 @@ module ltm_bank_overflow_check (
       assert (loop_value[59:0] == expected_before);
       assert (loop_value[62:60] == epoch_before);
       assert (loop_value[63] == (source_halved_before || saturate_before));
+    end
+
+    // Shift, lag-zero test and written tag all come from the slice's epoch at the fetch edge, also when a
+    // tick lands while the word is in the loop.
+    if (sampled) begin
+      assert (bank_epoch == fetch_epoch);
+      assert (fetch_lag == fetch_epoch - source_tag);
+    end
+    if (edges >= 2'd2 && increment_legal_before) begin
+      assert (loop_value[59:0] == overflow_rule(source_counters_before, one_epoch_lag_before, increment_before));
+      assert (loop_value[62:60] == one_epoch_before);
+      assert (loop_value[63] == (source_halved_before
+                                 || would_saturate(source_counters_before, one_epoch_lag_before, increment_before)));
+    end
+
+    // forced register read, zero increment
+    if (sampled && increment_before == 4'd0) begin
+      assert (loop_value == {source_halved_before, epoch_before, decayed(source_counters_before, lag_before)});
     end
 
     // halved flag taken with the counters at the fetch edge
@@ -171,12 +227,17 @@ module ltm_bank_overflow_check (
     cover (sampled && increment_before == 4'd0 && lag_before == 3'd0 && source_counters_before[14:0] == 15'h7fff);
     cover (sampled && increment_before[0] && lag_before != 3'd0 && source_counters_before[14:0] == 15'h7fff);
     cover (edges == 2'd3 && fetch_increment == 4'b1000);
+    cover (sampled && tick_at_fetch && fetch_from_loop && (fetch_increment & {&source_counters[59:45],
+           &source_counters[44:30], &source_counters[29:15], &source_counters[14:0]}) != 4'd0);
+    cover (sampled && tick_at_fetch && !fetch_from_loop && source_tag != fetch_epoch && fetch_increment[1]
+           && source_counters[29:15] == 15'h7fff);
   end
 
 endmodule
 
 bind ltm_bank ltm_bank_overflow_check overflow_check (
   .clk                 (bank_clk),
+  .epoch               (epoch),
   .bank_epoch          (bank_epoch),
   .issue_increment     (issue_increment),
   .read_word           (read_word),

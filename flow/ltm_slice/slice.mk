@@ -121,3 +121,17 @@ slice-views:
 	  "parasitics are estimated from placement until the routed database has its SPEF." \
 	  "The LEF blocks M1 to M5 and M6 over the whole slice except the two M6 bands reserved for the switch." \
 	  > $(SLICE_VIEW_DIR)/README.txt
+
+# Clock insertion of the final slice at each corner, on sign-off's SPEF (runs/top_clock_tree.rst)
+SLICE_INSERTION_SPEF ?= $(BUILD)/signoff/ltm_slice/parasitics
+
+.PHONY: slice-insertion
+slice-insertion:
+	for corner in slow fast; do \
+	  INSERTION_ODB=$(abspath $(SLICE_FINAL)/6_final.odb) INSERTION_CORNER=$$corner INSERTION_CLOCK=clk \
+	    INSERTION_SPEF=$(abspath $(SLICE_INSERTION_SPEF))/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
+	    INSERTION_SDC=$(abspath constraints/ltm_slice_func.sdc) INSERTION_MACRO_CLOCK_PINS='*/clk */rclk */wclk' \
+	    INSERTION_GROUPS='registers *' \
+	    $(SLICE_CLOCK_FIX_ORFS) run RUN_LOG_NAME_STEM=insertion_$$corner RUN_SCRIPT=$(abspath scripts/clock/insertion.tcl) \
+	    || exit 1; \
+	done

@@ -16,6 +16,21 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Registers that slice outputs feed
+# Flat timing read hold on these paths up to 19 ps worse than the slice's view does, because the view's
+# early clock to output is the slice's late one less its spread, so they repair to 10 ps more margin. A
+# pin's uncertainty replaces the clock's 8 ps.
+set slice_outputs [get_pins -of_objects [get_cells g_slice*] -filter "direction == output"]
+set slice_fed {}
+foreach endpoint [all_fanout -from $slice_outputs -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+  if {[llength $clock_pin]} {
+    lappend slice_fed $clock_pin
+  }
+}
+set_clock_uncertainty -hold 18 $slice_fed
+puts "timing_fix: [llength $slice_fed] registers fed by slice outputs hold 10 ps more"
+
 puts "timing_fix: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -95,3 +95,17 @@ top-views:
 	    VIEW_SDC=$(abspath constraints/ltm_top_views.sdc) \
 	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$view RUN_SCRIPT=$(abspath flow/views/top_views.tcl) || exit 1; \
 	done
+
+# Clock insertion of the final top at each corner, by part, on sign-off's SPEF (runs/top_clock_tree.rst)
+TOP_INSERTION_SPEF ?= $(BUILD)/signoff/ltm_top/parasitics
+
+.PHONY: top-insertion
+top-insertion:
+	for corner in slow fast; do \
+	  INSERTION_ODB=$(abspath $(TOP_FINAL)/6_final.odb) INSERTION_CORNER=$$corner INSERTION_CLOCK=clk \
+	    INSERTION_SPEF=$(abspath $(TOP_INSERTION_SPEF))/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
+	    INSERTION_SDC=$(abspath constraints/ltm_top_func.sdc) INSERTION_MACRO_CLOCK_PINS='g_slice*/clk' \
+	    INSERTION_GROUPS='slice_pins g_slice* stations g_station* packer u_packer* time u_time_dist* other *' \
+	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=insertion_$$corner RUN_SCRIPT=$(abspath scripts/clock/insertion.tcl) \
+	    || exit 1; \
+	done

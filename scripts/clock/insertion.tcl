@@ -19,7 +19,10 @@ foreach {group pattern} $groups { set values($group) {} }
 set total 0
 # Register clock pins, and the memories' clock pins (their Liberty has no sequential group)
 set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet -hierarchical $::env(INSERTION_MACRO_CLOCK_PINS)]]
+set seen {}
 foreach pin $pins {
+  if {[dict exists $seen [get_full_name $pin]]} { continue }
+  dict set seen [get_full_name $pin] 1
   set inst [get_full_name [get_cells -of_objects $pin]]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { continue }

@@ -17,7 +17,7 @@ tree and routing. RTL freeze is declared: from here an RTL change needs a reason
 failing test. The slice outline at freeze is 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting
 utilization.
 
-The slice signs off: its last run (run D of commit `80d39cc`, then the clock pin ECO of `make slice-eco`) gave
+The slice signs off: its last run (run D of commit `80d39cc`, then the clock pin repair of `make slice-clock-fix`) gave
 SIGNOFF PASS with 28 groups passed, DRC, LVS, IR drop, both modes and all three corners among them. The top is
 routed to GDS with 0 routing violations (run top-E) and its full sign-off passes 23 groups, LVS among them, and
 fails six: hold (-29.3 ps on 21 endpoints), slew at one station net, IR drop (7.42% against 2%), DRC (V6 spacing
@@ -40,18 +40,18 @@ all three corners.
 | imbalance run (random queues) | reported apart | 3.64 updates a clock, 9.1% dropped | slice bench, CI of `c704376` |
 | `COLLISION_DEPTH`, nearest 24,000 cells a slice | 4 to 16 | 4 (40,218 cells; 41,901 at 16) | synth-d4/d8/d16, `e4b1cb7` |
 | slice outline at 52% starting utilization | 2:1 | 179.226 x 91.26 um, 51.8% at global placement | slice-D, `80d39cc` |
-| slice setup / hold, sign-off | 0 ps | +4.3 / +7.3 ps | slice-D with ECO, `c704376` |
+| slice setup / hold, sign-off | 0 ps | +4.3 / +7.3 ps | slice-D with clock fix, `c704376` |
 | slice bank loop at the slow corner | 60 ps kept for the ECO | +91.8 ps (sign-off's extraction) | slice-D, `80d39cc` |
-| slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with ECO, `c704376` |
-| slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with ECO, `c704376` |
-| slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with ECO |
-| slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with ECO, `c704376` |
+| slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with clock fix, `c704376` |
+| slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with clock fix, `c704376` |
+| slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
+| slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
 | top setup / hold, sign-off | 0 ps | +5.6 / -29.3 ps (hold misses 21 endpoints) | top-E, flow of `80d39cc` |
 | top IR drop | 2% | 7.42% (VDD, 52 mV) | top-E, flow of `80d39cc` |
 | top DRC / LVS | pass | DRC fails (V6 spacing in the grid, M4 width), LVS passes | top-E, flow of `80d39cc` |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-E, flow of `80d39cc` |
-| scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice ECO |
+| scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
 | surviving mutants | each one tested or shown equivalent | 3 left, all equivalent (see Verification) | CI of `c704376` |
@@ -71,20 +71,24 @@ the check that the committed test cases match their generator, and the slice cou
 | --- | --- |
 | `make bench-slice`, `make bench-top` | a level's bench under sign-off |
 | `make slice-place`, `make slice-route`, `make slice-final` | the slice flow to a stage |
-| `make slice-eco` | the clock pin ECO on the routed slice, whose result is the slice's final database |
+| `make slice-clock-fix` | the clock pin repair on the routed slice, whose result is the slice's final database |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
+| `make top-timing-fix` | hold and slew repair on the routed top against sign-off's extraction; its result is the top's final database |
+| `make slice-insertion`, `make top-insertion` | clock arrival at every register of a final database, by part, at the slow and fast corners |
+| `make top-bands`, `make top-bands-fault` | holds the routed top and its LEF to the open M6 bands, and its fault case |
+| `make eco-sources` | the overflow ECO's patched copy of the RTL, benches, model and cases in `build/eco/src` |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
-| `make formal` | the slice counter proof and its fault cases |
+| `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a final netlist |
 | `make flat-timing` | times both levels flat, the slice's parasitics read once for each instance |
 | `make targets`, `make targets-faults` | the project's checks of targets that sign-off does not measure, and their fault cases |
 
-`build/` holds every output. The flows run on 8 threads, the slice's detailed routing and ECO on 11; runs repeat
+`build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11; runs repeat
 at a fixed thread count. In the last runs, stage by stage, the slice took about 45 minutes to GDS (30 of them in
-detailed routing) and 25 for its ECO, the top about 90 minutes to GDS (64 in detailed routing), and sign-off
+detailed routing) and 25 for its clock pin repair, the top about 90 minutes to GDS (64 in detailed routing), and sign-off
 8 minutes for the slice and 30 for the top. `make signoff` has not yet been run as one command from a clean
 checkout.
 
