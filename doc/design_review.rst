@@ -218,7 +218,7 @@ overflow rule on the patched RTL, with its fault cases.
      - A decay tick lands while a word at 32,767 with a lag of 0 is in the loop. With the shift set against the old epoch and the tag written from the new one, the word ends at 16,384, flagged and tagged with the new epoch, and that tick's halving is lost. The plan did not say which epoch an update uses.
      - serious
      - The slice's epoch at the edge that loads the read data register sets the shift, and the bank's copy of the epoch, loaded at the same edge, gives the lag-zero term and the written tag, so a tick falls between two updates of a bank (specification, Bank loop). The RTL patch already worked this way.
-     - ``make formal``: the shift, the lag-zero term and the written tag come from one epoch value, from any register state, failing when the shift takes the older epoch or the tag the newer one; ``ltm_slice_tb +test=halve``: an overflowing update two edges before a tick, read against both allowed results. A sweep of the tick from 2 cycles before to 14 cycles after a saturating event is not covered yet.
+     - ``make formal``: the shift, the lag-zero term and the written tag come from one epoch value, from any register state, failing when the shift takes the older epoch or the tag the newer one; ``ltm_slice_tb +test=halve``: an overflowing update two edges before a tick, read against both allowed results; ``ltm_slice_tb +test=overflow``: a word at 32,767 for every place of the tick from 2 cycles before to 14 cycles after its saturating event, each bank's words read together against the cuts of its order, failing when the tag takes the newer epoch, the shift the older one, or the overflow test ignores the lag
    * - O2
      - A forced register read of a word at 32,767 goes through the loop with a zero increment. A halving test that ignores the increment halves the word and sets its flag.
      - serious
@@ -228,7 +228,7 @@ overflow rule on the patched RTL, with its fault cases.
      - Several events of one word arrive within ``W`` of one tick. Ordered against the tick one by one, they let a reference model accept a word in which an event was halved by the tick and an earlier event of the same word was not.
      - minor
      - Each bank applies its events in the order in which they were sampled, and a tick takes effect at one point in that order (interface, Histograms and decay).
-     - Not covered yet. The reference model still lets the tick and each update of a word take either order within the window, and it must instead place the tick at one point of each bank's sampled order.
+     - The reference model applies a bank's updates in sampled order, by edge and then lane, and places a tick at one cut of that order for all the bank's words; its self-test checks that two words of one bank never end with the later event halved and the earlier one not. ``ltm_slice_tb +test=overflow``: the saturating words of each bank, their events 4 edges apart around one tick, read together against one cut
    * - O4
      - The plan said both that the loop must keep at least 60 ps of setup slack and that this margin was kept for the ECO, so the floor after the ECO was not stated.
      - minor
@@ -253,17 +253,17 @@ overflow rule on the patched RTL, with its fault cases.
      - Every row of the interface's Overflow examples table must be run.
      - minor
      - Test
-     - ``ltm_slice_tb +test=halve``: rows 1, 3, 4 and 5 (an overflow, a full word one tick behind touched after the tick, register reads of a full word, and a halved word behind a tick that then takes an event in another counter); ``make formal``: the loop rule for every source word. Row 2 (an event in another counter beside a full one) has no bench case yet.
+     - ``ltm_slice_tb +test=halve``: rows 1, 3, 4 and 5 (an overflow, a full word one tick behind touched after the tick, register reads of a full word, and a halved word behind a tick that then takes an event in another counter); ``make formal``: the loop rule for every source word; ``ltm_slice_tb +test=overflow``: row 2 with the table's own counters
    * - O9
      - Events that are dropped at a full collision queue or arrive while ``CTRL.hist_en`` is clear must never halve a word or set its flag.
      - minor
      - Test
-     - Not covered yet
+     - ``ltm_slice_tb +test=overflow``: lanes 1 to 3 of 40 cycles dropped at bank 2's full queue, all on a full counter, and events on a full counter while ``hist_en`` is clear, four of them in one cycle; each word reads unchanged with flag 0, ``COLLISION_DROPS`` and ``EVENTS`` are exact, and one counted event then halves it. Fails when events are counted with ``hist_en`` clear.
    * - O10
      - Four lanes of one cycle hit one word where their order changes the result, and the same case with the lanes swapped.
      - minor
      - Test
-     - ``ltm_slice_tb +test=halve``: four lanes on two full counters in a random lane order, and four lanes on one counter; ``ltm_top_tb +test=halve``: four lanes on one counter and two lanes on another in every slice. A four-lane case whose result depends on the order, run with the lanes swapped, is not covered yet, and the two-lane case of ``ltm_slice_tb +test=halve`` accepts both orders although the interface fixes the order.
+     - ``ltm_slice_tb +test=halve``: four lanes on two full counters in a random lane order, and four lanes on one counter; ``ltm_top_tb +test=halve``: four lanes on one counter and two lanes on another in every slice; ``ltm_slice_tb +test=overflow``: four lanes of one cycle on a full word, in an order that decides the result, and the same events with the lanes swapped, failing when a bank takes a cycle's lanes from lane 3 down. The two-lane case of ``ltm_slice_tb +test=halve`` now accepts only the sampled order.
    * - O11
      - A hot word overflows and is updated again 1, 2, 3, 4 and 5 cycles later, so the halved word and its flag come from each forwarding source in turn.
      - minor
@@ -273,19 +273,19 @@ overflow rule on the patched RTL, with its fault cases.
      - A walker write-back races a halving of its word: once a write carries the flag, no later write of the word may carry 0 until the clear. It was not said whether a forced register read counts as an update for cancelling a write-back.
      - minor
      - A forced register read counts as an update for both cancellation rules (specification, Walkers and refresh).
-     - ``ltm_slice_tb +test=halve``: a walker reads a word at 32,767 just after a tick whose overflowing update was sampled two edges before it, and an update reads a halved, lagging word at its write-back edge; ``make formal``: the second read path and the write-back keep bit 63, failing when a write-back clears it. A forced read at a write-back edge is not covered yet.
+     - ``ltm_slice_tb +test=halve``: a walker reads a word at 32,767 just after a tick whose overflowing update was sampled two edges before it, and an update reads a halved, lagging word at its write-back edge; ``make formal``: the second read path and the write-back keep bit 63, failing when a write-back clears it; ``ltm_slice_tb +test=overflow``: in banks 0, 2 and 3 a forced read of a halved word that lags a tick is in flight, 1, 2 and 3 edges after its issue, when the walker reads that word, and every halved word keeps its counters and flag through the walks after it, failing when a write-back clears bit 63. A forced read cannot read its word at the write-back edge, because a waiting register read goes ahead of the walker on the same macro, and a forced read in flight writes the same word that the write-back would, so no run shows the cancel itself.
    * - O13
      - A memory clear after a core reset in mid-traffic must clear every flag, a ``HIST_ADDR`` write right after the reset must wait for the clear, and a register domain reset alone must keep the flags.
      - minor
      - Test
-     - ``ltm_slice_tb +test=halve``: a core reset after the halvings, then a ``HIST_ADDR`` write at once, which waits for the clear and reads flag 0; ``ltm_top_tb +test=halve``: a core reset clears the flags in every slice. A reset in mid-traffic and a register domain reset alone with flags set are not covered yet.
+     - ``ltm_slice_tb +test=halve``: a core reset after the halvings, then a ``HIST_ADDR`` write at once, which waits for the clear and reads flag 0; ``ltm_top_tb +test=halve``: with traffic on four other queues of every slice, a register domain reset alone keeps every flag, read from the first access after it, and a core reset clears the flags in every slice; a ``HIST_ADDR`` write in the first register cycle after the core reset is acknowledged only after the clear and reads zero with flag 0, failing when histogram reads are not held during the clear
    * - O14
      - A halving between a walker's two passes over a queue must show as 31 in ``QUANTILE`` and in the p99 of the queue's postcards until the next walk.
      - minor
      - Stated in the specification (Overflow) and the interface (Quantiles).
-     - Not covered yet. ``ltm_slice_tb +test=halve`` reads the quantiles of halved queues only once the walk has settled.
+     - ``ltm_slice_tb +test=overflow``: updates of macro 0 hold bank 1's walker at word 2 of queue 1 after its first pass has read word 1 at 32,767, and an event then halves word 1; ``QUANTILE`` reads p90, p99 and p99.9 as 31 and a postcard of the queue carries p99 31, and both are right after the next walk
    * - O15
      - An update and a register read of one word in one cycle must give a bit 31 that belongs to the same version of the word as the counters read.
      - minor
      - Stated in the interface (Histograms and decay).
-     - ``make formal``: bit 31 of the read comes from the same register as its counters. A bench case is not written yet.
+     - ``make formal``: bit 31 of the read comes from the same register as its counters; ``ltm_slice_tb +test=overflow``: an update that halves a word sampled 8 to 5 edges before the ``HIST_ADDR`` write that reads it, and 28 to 31 edges after the write while the read is forced through the loop. Each read must be one version of the word, flag and counters together, and both versions occur in each set. Fails when the forced read takes bit 31 from the history register.

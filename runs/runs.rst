@@ -101,3 +101,23 @@ file.
      - 0 after routing; sign-off DRC fails (V6 spacing, M4 width)
      - 3,483.5
      - `top_first_signoff.rst`
+   * - top-F
+     - top, ``7ffe8eb`` (stock tree)
+     - global route; routing stopped
+     - -2.4 at the tree stage
+     - -2.4
+     - -42.4 fast at the tree stage
+     - 0
+     - not routed
+     - ..
+     - `top_clock_tree.rst`
+   * - top-G
+     - top, ``7ffe8eb``
+     - detailed route killed for memory at 12 markers
+     - -0.6 (global route)
+     - -0.6
+     - +0.2 fast at the tree stage
+     - 0
+     - 12 M3 spacing markers against the grid's via stacks
+     - ..
+     - `top_clock_tree.rst`, `top_grid.rst`
