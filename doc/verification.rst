@@ -97,6 +97,13 @@ shown failing on a broken input by a target of its own.
        (bounded proof from any register state)
      - ``make formal``
      - a saturating counter and a gate that closes early
+   * - the overflow ECO's bank loop: halving, flag, epoch and forced reads
+       (proof on the patched copy, one step from any register state)
+     - ``make formal``
+     - eight mutated copies of the patch, in the same target
+   * - the top's M6 bands stay open in its routed database and LEF
+     - ``make top-bands``
+     - ``make top-bands-fault``
    * - scan shift through every chain of a final netlist
      - ``make scan-flush-slice``, ``make scan-flush-top``
      - ``make scan-flush-fault``
@@ -112,6 +119,7 @@ shown failing on a broken input by a target of its own.
      - ``make targets``
      - ``make targets-faults``
 
-The counter proof covers only the slice's register block. In the CI run of
+The counter proof covers only the slice's register block, and the overflow
+proof only the bank loop of the patched copy, with the macros' read data free. In the CI run of
 commit ``ba8aa55`` coverage was 100% of lines and branches for the slice, and
 99.8% of lines and branches for the top.

@@ -121,3 +121,13 @@ file.
      - 12 M3 spacing markers against the grid's via stacks
      - ..
      - `top_clock_tree.rst`, `top_grid.rst`
+   * - top-H
+     - top, ``7508afe``
+     - GDS, full sign-off of the base database (FAIL: hold, slew, clock slew; DRC not finished); repair stage stopped
+     - met (sign-off)
+     - 0
+     - -7.7 fast (sign-off)
+     - 0
+     - 0 after routing
+     - ..
+     - `top_second_signoff.rst`

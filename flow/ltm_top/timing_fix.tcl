@@ -6,6 +6,63 @@ read_db $::env(TIMING_FIX_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Grid stacks that detailed routing could not clear
+# A few M2 to M7 via stacks of the grid leave their M3 landing too close to a signal wire beside a pin,
+# and the router's stubborn-tile passes end with those spacing markers. Each such stack is removed (its
+# rail keeps the stacks on the straps either side, 10.8 um apart) and the signal net is routed again.
+set grid_nets {}
+set stacks_removed 0
+set report [open $::env(TIMING_FIX_ROUTE_DRC)]
+set text [read $report]
+close $report
+foreach {all type nets x0 y0 x1 y1 layer} [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)} $text] {
+  set supply ""
+  set signal ""
+  foreach source [split $nets " "] {
+    regsub {^net:} $source {} name
+    if {$name in {VDD VSS}} {
+      set supply $name
+    } else {
+      set signal $name
+    }
+  }
+  if {$supply eq "" || $signal eq ""} {
+    error "timing_fix: a routing marker not between a signal and the grid: $all"
+  }
+  set margin 0.15
+  set box [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+    {ord::microns_to_dbu $value}]
+  set centres {}
+  foreach wire [[$block findNet $supply] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {![$sbox isVia] || [$sbox xMax] < [lindex $box 0] || [$sbox xMin] > [lindex $box 2] ||
+          [$sbox yMax] < [lindex $box 1] || [$sbox yMin] > [lindex $box 3]} {
+        continue
+      }
+      lappend centres [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+    }
+  }
+  foreach centre [lsort -unique $centres] {
+    lassign $centre cx cy
+    foreach wire [[$block findNet $supply] getSWires] {
+      foreach sbox [$wire getWires] {
+        if {[$sbox isVia] && abs(([$sbox xMin] + [$sbox xMax]) / 2 - $cx) <= 20 &&
+            abs(([$sbox yMin] + [$sbox yMax]) / 2 - $cy) <= 20} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+    incr stacks_removed
+  }
+  set net [$block findNet $signal]
+  if {$net eq "NULL"} {
+    error "timing_fix: no net $signal"
+  }
+  lappend grid_nets $net
+}
+puts "timing_fix: [llength $grid_nets] routing markers against the grid, $stacks_removed via stacks removed"
+
 # Sign-off's parasitics, one SPEF for each corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [string map [list {{corner}} [dict get {slow SS fast FF} $corner]] \
@@ -20,13 +77,45 @@ set_propagated_clock [all_clocks]
 # Flat timing read hold on these paths up to 19 ps worse than the slice's view does, because the view's
 # early clock to output is the slice's late one less its spread, so they repair to 10 ps more margin. A
 # pin's uncertainty replaces the clock's 8 ps.
-set slice_outputs [get_pins -of_objects [get_cells g_slice*] -filter "direction == output"]
-set slice_fed {}
-foreach endpoint [all_fanout -from $slice_outputs -endpoints_only -flat] {
-  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
-  if {[llength $clock_pin]} {
-    lappend slice_fed $clock_pin
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ltm_slice"} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set slice_fed {}
+set visited {}
+for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $visited $name]} {
+        continue
+      }
+      dict set visited $name 1
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL" && [regexp {^(SDF|DFF)} $master]} {
+        lappend slice_fed {*}[get_pins -quiet "$name/CLK"]
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
 }
 set_clock_uncertainty -hold 18 $slice_fed
 puts "timing_fix: [llength $slice_fed] registers fed by slice outputs hold 10 ps more"
@@ -36,35 +125,30 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
-# Every cell of the routed top stays where it is: only new and resized cells move.
+# Cells as routed
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN) -allow_setup_violations
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# Nets of new and resized cells are routed again
+# The spine has no room for new cells without moving their neighbours, so the placer may move cells,
+# and their nets are routed again too.
+detailed_placement
+
+# Nets of new, resized and moved cells are routed again
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   }
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-set touched {}
+set touched $grid_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -80,7 +164,7 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-puts "timing_fix: [llength $changed] cells added or resized, [llength $touched] nets routed again"
+puts "timing_fix: [llength $changed] cells added, resized or moved, [llength $touched] nets routed again"
 
 # The router can stop on a pin that has lost its access point (DRT-1231): the nets of the cells within
 # 2 um of it are then routed again as well.

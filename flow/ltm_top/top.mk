@@ -41,7 +41,7 @@ top-final: top-route
 TOP_FIX_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/timingfix
 TOP_FINAL = $(TOP_FIX_RESULTS)
 TOP_FIX_PARASITICS = $(BUILD)/signoff/top_base_parasitics
-TOP_FIX_HOLD_MARGIN ?= 15
+TOP_FIX_HOLD_MARGIN ?= 5
 
 .PHONY: top-timing-fix
 top-timing-fix: top-final
@@ -51,7 +51,7 @@ top-timing-fix: top-final
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/6_final.sdc
 	TIMING_FIX_START=$(abspath $(TOP_RESULTS)/6_final.odb) \
 	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
-	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) \
+	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) TIMING_FIX_ROUTE_DRC=$(abspath $(TOP_DIR)/reports/asap7/ltm_top/base/5_route_drc.rpt) \
 	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=timing_fix RUN_SCRIPT=$(abspath flow/ltm_top/timing_fix.tcl)
 	$(TOP_ORFS) FLOW_VARIANT=timingfix do-6_report do-gds
 

@@ -7,23 +7,34 @@ above a per-class threshold into 128-bit postcards. The top (`ltm_top`) holds th
 time and decay distribution, an 8:1 postcard arbiter along a central spine and a packer onto a 512-bit AXI4-Stream
 export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![Routed top (run top-E): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
+![Routed top (run top-H): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
 
 ## Status
 
 The design is **not signed off**. Both levels are built from this repository by `make`: the slice runs from RTL
-to GDS and through a full `signoff run`, and the top from its RTL and the slice's views through placement, clock
-tree and routing. RTL freeze is declared: from here an RTL change needs a reason from a report, a review or a
-failing test. The slice outline at freeze is 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting
-utilization.
+to GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is
+declared: from here an RTL change needs a reason from a report, a review or a failing test. The slice outline at
+freeze is 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting utilization, and it is a goal of the slice's
+limits.
 
-The slice signs off: its last run (run D of commit `80d39cc`, then the clock pin repair of `make slice-clock-fix`) gave
-SIGNOFF PASS with 28 groups passed, DRC, LVS, IR drop, both modes and all three corners among them. The top is
-routed to GDS with 0 routing violations (run top-E) and its full sign-off passes 23 groups, LVS among them, and
-fails six: hold (-29.3 ps on 21 endpoints), slew at one station net, IR drop (7.42% against 2%), DRC (V6 spacing
-in the grid's via stacks, M4 width), and equivalence and gate-level simulation of the synthesized netlist, whose
-scan flops have open scan enables. Each miss stands in `signoff/pending` with its figure, and the run records in
-`runs/` give the verdicts and the causes.
+The slice signs off: its last sign-off (run slice-D with the clock pin repair of `make slice-clock-fix`, run again
+on commit `c6e591f` with the outline goal and recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 28 groups
+passed, DRC, LVS, IR drop, both modes and all three corners among them.
+
+The top's second run (run top-H, flow of commit `7508afe`, record `runs/top_second_signoff.rst`) routed to
+0 markers and cleared four of the six groups that the first run failed: IR drop is 0.80% on VDD and 1.13% on VSS
+(7.42% before, limit 2%), equivalence and gate-level simulation of the synthesized netlist pass, and hold is down
+to -7.7 ps on 6 endpoints (from -29.3 ps on 21). It still misses hold and slew on a few pins, and a new clock slew
+miss (181 clock pins behind a leaf buffer 167 um from some of its registers). Its DRC verdict is not known: the
+sign-off DRC had finished 105 of its 324 windows, with no V6 spacing marker among them, when the session ended.
+The repair stage on the routed top (`make top-timing-fix`) was written and started but did not complete. Each
+miss stands in `signoff/pending` with its figure and cause. One item there is the sign-off tool's: M4 width
+markers on the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on the
+same GDS stands in.
+
+The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
+runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off
+databases, its sign-off configurations and the release have not been done.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
 
@@ -47,9 +58,11 @@ all three corners.
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
-| top setup / hold, sign-off | 0 ps | +5.6 / -29.3 ps (hold misses 21 endpoints) | top-E, flow of `80d39cc` |
-| top IR drop | 2% | 7.42% (VDD, 52 mV) | top-E, flow of `80d39cc` |
-| top DRC / LVS | pass | DRC fails (V6 spacing in the grid, M4 width), LVS passes | top-E, flow of `80d39cc` |
+| top setup / hold, sign-off | 0 ps | met / -7.7 ps (hold misses 6 endpoints) | top-H, flow of `7508afe` |
+| top IR drop | 2% | 1.13% (VSS, 7.9 mV); 0.80% on VDD | top-H, flow of `7508afe` |
+| slice and top IR drop together | 3% | 1.90% (sum of the two runs' figures; `make targets-ir` not run on top-H) | slice-D, top-H |
+| top DRC / LVS | pass | DRC verdict not known (105 of 324 windows done, no V6 marker); LVS passes | top-H, flow of `7508afe` |
+| top clock slew | 60 ps | 264.7 ps on 181 pins | top-H, flow of `7508afe` |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-E, flow of `80d39cc` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
