@@ -63,12 +63,15 @@ Clock slew
 
 The new miss is in the tree of the stations. The leaf buffer
 ``clkbuf_leaf_7_clk_regs`` stands at x = 500 um in station 2's stretch of
-the spine and drives 27 registers, among them
-``g_station[3].u_station/in_ready[2]`` at x = 668 um, 167 um away, whose
-clock pin sees 264.7 ps of slew. We have not found why the tree builder
-made such a cluster. Run top-E's tree, built with the head's sinks on the
-same net as the spine's, passed the clock slew check, so the head branch
-is the first suspect, but that was not tested. The slice had the same fault once (a register 110 um from its
+the spine and drives 25 registers spread from x = 360 to 667 um, 22 of
+them more than 40 um from it, among them
+``g_station[3].u_station/in_ready[2]`` at x = 668 um, whose clock pin sees
+264.7 ps of slew. The leaf was already so at the clock tree stage
+(``4_cts.odb``), so it is the tree builder's clustering, not a later move.
+We have not found why it made such a cluster. Run top-E's tree, built with
+the head's sinks on the same net as the spine's, passed the clock slew
+check, so the head branch is the first suspect, but that was not tested.
+The slice had the same fault once (a register 110 um from its
 leaf) and a scripted repair that moves each register more than 40 um from
 its leaf to the nearest leaf on the same branch (``make
 slice-clock-fix``). The top needs that repair too, in its clock stage
