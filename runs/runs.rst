@@ -123,7 +123,7 @@ file.
      - `top_clock_tree.rst`, `top_grid.rst`
    * - top-H
      - top, ``7508afe``
-     - GDS, full sign-off of the base database (FAIL: hold, slew, clock slew; DRC not finished); repair stage stopped
+     - GDS, full sign-off of the base database (FAIL: hold, slew, clock slew, V7 DRC; IR not judged); repair stage stopped
      - met (sign-off)
      - 0
      - -7.7 fast (sign-off)

@@ -44,7 +44,7 @@ Results
      - fail: clock slew 264.7 ps on 181 of 4,369 pins (limit 60 ps)
    * - ir
      - 7.42% VDD, 6.21% VSS
-     - 0.80% VDD, 1.13% VSS
+     - not judged: slices counted at 0 mW (see below)
    * - equiv, gatesim
      - fail (open scan enables)
      - pass
@@ -53,10 +53,22 @@ Results
      - pass
    * - drc
      - V6.S.1-2-3 24,839 and M4.W.3 9,807 markers
-     - not known: 105 of 324 windows finished, no V6.S marker in them
+     - V6.S gone; V7.AUX.1 41 markers at the slices' edges; M4.W.3 10,766 (the tool item)
 
-Sum of drops: the slice's 0.77% and the top's 1.13% make 1.90%, within
-the 3% that ``make targets-ir`` holds.
+The IR drop and the levels check of this run are not results. The run was
+started while the slice's own sign-off was being run again in
+``build/signoff/ltm_slice``, so it found no slice run: levels failed with
+"no run of its own has judged this GDS", and power counted every slice at
+0 mW (14.5 mW in all, against 796.9 mW in run top-E), which gave 0.80% and
+1.13% of drop. The floorplan trial of the same grid at the slices' full
+power gave 1.64% and 1.72% (record of the top grid). The slice's run
+since gives SIGNOFF PASS on the same GDS.
+
+The V7 markers stand where the slices' own M7 straps end at a slice's edge
+and the top's M8 straps cross it, for example at (700.01, 95.28): the M7
+to M8 vias there reach past the end of the M7 strap. The slices' grid
+needs its M7 straps to stop clear of the M8 crossings at the edge, or the
+top's M8 to stop short of them.
 
 Clock slew
 ----------
