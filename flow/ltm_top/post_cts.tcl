@@ -90,6 +90,82 @@ proc insert_trim_buffers {leaf count} {
   }
 }
 
+# Far registers
+# In run top-H the tree builder made leaf clkbuf_leaf_7_clk_regs, at x = 500 um, drive 25 registers spread
+# from x = 360 to 667 um along the spine, and their clock pins missed sign-off's clock slew limit (264.7 ps
+# against 60). Each register more than 40 um from its leaf buffer moves to the nearest leaf buffer with
+# fewer than 32 loads on the same branch (the same clock gate or none), as the slice's clock pin repair
+# does on the routed slice. The late-leaf and trim steps below then see the moved registers.
+proc far_register_moves {reach_um max_loads} {
+  set reach [ord::microns_to_dbu $reach_um]
+  set clock_pins {}
+  array set leaves {}
+  foreach inst [$::trim_block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    lappend clock_pins [list $pin $leaf]
+    set leaves([$leaf getName]) $leaf
+  }
+  foreach name [array names leaves] {
+    set leaf $leaves($name)
+    set loads($name) [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}]
+    set gate($name) [clock_gate_of [$leaf findITerm A]]
+  }
+  set moved 0
+  foreach entry $clock_pins {
+    lassign $entry pin leaf
+    set inst [$pin getInst]
+    set away [manhattan $inst $leaf]
+    if {$away <= $reach} {
+      continue
+    }
+    set nearest ""
+    foreach name [array names leaves] {
+      set candidate $leaves($name)
+      if {$gate($name) ne $gate([$leaf getName]) || $loads($name) >= $max_loads} {
+        continue
+      }
+      set distance [manhattan $inst $candidate]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    if {$nearest eq "" || $best >= $away} {
+      puts [format "post_cts: %s stays %.1f um from %s: no nearer leaf" [$inst getName] [expr {$away / 1000.0}] \
+        [$leaf getName]]
+      continue
+    }
+    $pin disconnect
+    $pin connect [[$nearest findITerm Y] getNet]
+    incr loads([$nearest getName])
+    incr loads([$leaf getName]) -1
+    incr moved
+    puts [format "post_cts: %s moves from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
+      [expr {$away / 1000.0}] [$nearest getName] [expr {$best / 1000.0}]]
+  }
+  return $moved
+}
+
+proc manhattan {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+puts "post_cts: [far_register_moves 40.0 32] registers moved to a nearer leaf"
+estimate_parasitics -placement
+
 # Head branch delay
 # The head's branch (pre_cts.tcl) is built short. A chain of buffers ahead of its root brings the head's
 # median register to the spine's, in two passes: one at an assumed 20 ps a buffer, one at the measured step.
@@ -242,6 +318,7 @@ detailed_placement
 # Port budgets follow the tree, so the constraints are read again with the tree built before timing repair.
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
+source $::env(TOP_FLOW_DIR)/margins.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

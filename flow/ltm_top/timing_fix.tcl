@@ -73,52 +73,10 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Registers that slice outputs feed
-# Flat timing read hold on these paths up to 19 ps worse than the slice's view does, because the view's
-# early clock to output is the slice's late one less its spread, so they repair to 10 ps more margin. A
-# pin's uncertainty replaces the clock's 8 ps.
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ltm_slice"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend frontier [$iterm getNet]
-    }
-  }
-}
-set slice_fed {}
-set visited {}
-for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $visited $name]} {
-        continue
-      }
-      dict set visited $name 1
-      set master [[$inst getMaster] getName]
-      if {[$inst findITerm CLK] ne "NULL" && [regexp {^(SDF|DFF)} $master]} {
-        lappend slice_fed {*}[get_pins -quiet "$name/CLK"]
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-set_clock_uncertainty -hold 18 $slice_fed
-puts "timing_fix: [llength $slice_fed] registers fed by slice outputs hold 10 ps more"
+# The tree stage's repair margins, but none beyond the flow's on the port paths, since the parasitics are
+# sign-off's here
+set ::margin_port_hold 0
+source $::env(TOP_FLOW_DIR)/margins.tcl
 
 puts "timing_fix: before"
 report_worst_slack -max -digits 1
@@ -134,9 +92,21 @@ remove_fillers
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN) -allow_setup_violations
 
-# The spine has no room for new cells without moving their neighbours, so the placer may move cells,
-# and their nets are routed again too.
+# Only new and resized cells move: the routed cells are locked while the placer legalizes them. In run
+# top-H an unlocked placement moved 1,620 cells and 2,999 nets had to be routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized and moved cells are routed again
 set changed {}
