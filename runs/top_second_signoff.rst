@@ -44,7 +44,7 @@ Results
      - fail: clock slew 264.7 ps on 181 of 4,369 pins (limit 60 ps)
    * - ir
      - 7.42% VDD, 6.21% VSS
-     - not judged: slices counted at 0 mW (see below)
+     - 1.64% VDD, 1.73% VSS (second run, see below)
    * - equiv, gatesim
      - fail (open scan enables)
      - pass
@@ -63,6 +63,16 @@ started while the slice's own sign-off was being run again in
 1.13% of drop. The floorplan trial of the same grid at the slices' full
 power gave 1.64% and 1.72% (record of the top grid). The slice's run
 since gives SIGNOFF PASS on the same GDS.
+
+A second full sign-off of the same database, run alone (no other sign-off
+in the build folder) with signoff 1.6d and ``-j 8`` into
+``build/signoff/top_H``, found the slice's run and counted each slice at
+its 97.79 mW: power 796.8 mW, IR drop 1.6417% on VDD (11.5 mV, at slice 5)
+and 1.7257% on VSS (12.1 mV, at slice 2), both within 2%, and levels
+passed. ``make targets-ir`` on it gives 2.494% for the slice and the top
+together (limit 3%). Every other group gave the figures above; the M4.W.3
+markers (10,766) are all of the tool item's kind again. The run took 57
+minutes, 3,411 s of it in DRC.
 
 The V7 markers stand where the slices' own M7 straps end at a slice's edge
 and the top's M8 straps cross it, for example at (700.01, 95.28): the M7

@@ -25,9 +25,8 @@ The top's second run (run top-H, flow of commit `7508afe`, record `runs/top_seco
 0 markers. Its sign-off passes equivalence and gate-level simulation of the synthesized netlist (both failed before),
 LVS and routing; the V6 spacing markers are gone, and hold is down to -7.7 ps on 6 endpoints (from -29.3 ps on
 21). It still misses hold and slew on a few pins, has a new clock slew miss (a leaf of the tree builder's over 307 um
-of the spine) and 41 V7 markers at the slices' edges. Its IR drop was not judged: the run started while the slice's
-sign-off was being run again, and counted the slices at 0 mW. A floorplan trial of its grid at full power gave
-1.64% on VDD and 1.72% on VSS (limit 2%; 7.42% in run top-E). The repair stage on the routed top
+of the spine) and 41 V7 markers at the slices' edges. A second sign-off run of the same database, alone in the
+build folder, gave IR drop of 1.64% on VDD and 1.73% on VSS (limit 2%; 7.42% in run top-E) and passed levels. The repair stage on the routed top
 (`make top-timing-fix`) was written and started but did not complete. Each miss stands in `signoff/pending` with
 its figure and cause. One item there is the sign-off tool's: M4 width markers on the lone via pads over the slices'
 memories, which have no layout, where the slice's own DRC on the same GDS stands in.
@@ -59,11 +58,11 @@ all three corners.
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
 | top setup / hold, sign-off | 0 ps | met / -7.7 ps (hold misses 6 endpoints) | top-H, flow of `7508afe` |
-| top IR drop | 2% | not judged in top-H (slices counted at 0 mW); floorplan trial 1.72% (VSS), 1.64% (VDD) | trial on the floorplan of top-G's flow, `runs/top_grid.rst` |
-| slice and top IR drop together | 3% | 2.49% by the trial (`make targets-ir` not run) | slice-D, trial |
+| top IR drop | 2% | 1.73% (VSS), 1.64% (VDD) | top-H, second sign-off run, flow of `7508afe` |
+| slice and top IR drop together | 3% | 2.49% (`make targets-ir`) | slice-D with clock fix and top-H |
 | top DRC / LVS | pass | DRC fails: V7 inside M7 (41 markers), M4 width (tool item); V6 spacing gone; LVS passes | top-H, flow of `7508afe` |
 | top clock slew | 60 ps | 264.7 ps on 181 pins | top-H, flow of `7508afe` |
-| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-E, flow of `80d39cc` |
+| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.8 mW | top-H, flow of `7508afe` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
