@@ -513,14 +513,23 @@ The 3% static drop is shared as 1% inside the slice and 2% in the top.
 Each slice draws about 21.5 mW of macro power (2.5 mW per 1R1W macro, 1.5
 mW for the quantile table) and an estimated 15 mW of logic.
 
+Measured at the sustained workload's power (97.8 mW a slice, 796.8 mW in
+all), the slice's own drop is 0.77% (run slice-D with its clock pin
+repair) and the top's is 1.64% on VDD and 1.73% on VSS (the second
+sign-off run of run top-H), 2.49% together. The top's grid, which the
+record *Top power grid* designs from the measured current density of about
+5 W/mm2, has M7 straps every 87 tracks over the slices with one strap of
+each rail beside each slice's centre, and M8 and M9 straps 1.6 um wide
+every 5.4 um, fed by the chip at its M9 pins (integration notes, Supply).
+
 Power
 ~~~~~
 
 The plan estimated 36.5 mW a slice in the sustained workload, the macro
 figures above and 15 mW of logic, and about 300 mW for the top. Sign-off of
 run slice-D with its clock pin repair (commit ``c704376``) measured 97.8 mW a
-slice at the typical corner with extracted parasitics, and the top's run E
-measured 796.9 mW, which is eight slices and 14.6 mW of the top's own logic.
+slice at the typical corner with extracted parasitics, and the top's run H
+measured 796.8 mW, which is eight slices and 14.4 mW of the top's own logic.
 The static drop inside the slice was judged at the measured power and is
 0.77%.
 
