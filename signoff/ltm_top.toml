@@ -71,12 +71,14 @@ scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_wdata", "u_reg_port.hold_addr"]
 reason = "loaded on reg_clk with the request and held until the acknowledge returns, and read on clk only after the request has passed its synchronizer"
 
-# The final database is the hold and slew repair's; its start is extracted with -D top_final=...
+# The final database is the hold and slew repair's; its start is extracted with -D top_final=... A run of the
+# flow in another build folder names its synthesis with -D top_base=...
 [vars]
 top_final = "build/ltm_top/results/asap7/ltm_top/timingfix"
+top_base = "build/ltm_top/results/asap7/ltm_top/base"
 
 [files]
-synth = "build/ltm_top/results/asap7/ltm_top/base/1_2_yosys.v"
+synth = "$top_base/1_2_yosys.v"
 odb = "$top_final/6_final.odb"
 gds = "$top_final/6_final.gds"
 

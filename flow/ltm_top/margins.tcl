@@ -5,7 +5,7 @@
 #
 # - Registers fed by slice outputs: flat timing read hold on these paths up to 19 ps worse than the slice's
 #   view does, because the view's early clock to output is the slice's late one less its spread
-#   (runs/flat_timing.rst). They repair to 10 ps more hold.
+#   (runs/flat_timing.rst). They repair to 10 ps more hold, or to ::margin_slice_hold where it is set.
 # - Registers fed by the top's input ports: in run top-H the flow repaired them to +10 ps of hold on
 #   estimated wires and sign-off read -7.7 ps (exp_tready into u_packer). The tree stage repairs them to
 #   20 ps more hold. The repair stage on the routed top reads sign-off's own extraction, so it sets
@@ -78,12 +78,15 @@ set margin_slice_fed [margin_registers $margin_slice_nets]
 set margin_port_fed [margin_registers $margin_port_nets]
 # Both values are given at each pin, so that neither side falls back on anything but the clock's value.
 set_clock_uncertainty -setup 27 [concat $margin_slice_fed $margin_port_fed]
-set_clock_uncertainty -hold 18 $margin_slice_fed
+if {![info exists ::margin_slice_hold]} {
+  set ::margin_slice_hold 10
+}
+set_clock_uncertainty -hold [expr {8 + $::margin_slice_hold}] $margin_slice_fed
 if {![info exists ::margin_port_hold]} {
   set ::margin_port_hold 20
 }
 set_clock_uncertainty -hold [expr {8 + $::margin_port_hold}] $margin_port_fed
 set_clock_uncertainty -setup 42 $margin_slice_clocks
 set_clock_uncertainty -hold 8 $margin_slice_clocks
-puts "margins: [llength $margin_slice_fed] registers fed by slice outputs hold 10 ps more,\
+puts "margins: [llength $margin_slice_fed] registers fed by slice outputs hold $::margin_slice_hold ps more,\
   [llength $margin_port_fed] registers fed by input ports hold $::margin_port_hold ps more, 8 slice clock pins setup 15 ps more"

@@ -76,6 +76,7 @@ set_propagated_clock [all_clocks]
 # The tree stage's repair margins, but none beyond the flow's on the port paths, since the parasitics are
 # sign-off's here
 set ::margin_port_hold 0
+set ::margin_slice_hold $::env(TIMING_FIX_SLICE_HOLD_MARGIN)
 source $::env(TOP_FLOW_DIR)/margins.tcl
 
 puts "timing_fix: before"
@@ -89,8 +90,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# The global router follows each change from here (a resize without it stopped in grt::addDirtyNet in the
+# slice ECO's timing stage).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+# Registers keep their size, so that the clock and scan enable nets, which reach thousands of pins, are
+# not routed again for a resized register.
+set held_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_registers $inst
+  }
+}
+repair_design -slew_margin $::env(TIMING_FIX_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN) -allow_setup_violations
+# The port exp_tready reaches u_packer's counters with a narrow window: at the slow corner the head's clock
+# arrives 112 ps before the ports' reference register and at the fast corner 89 ps after it (run top-I at
+# global route), so a hold buffer there can cost setup. Setup is repaired again without removing buffers.
+puts "timing_fix: after hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_buffer_removal -setup_margin 2
+}
+
+foreach inst $held_registers {
+  $inst setDoNotTouch 0
+}
 
 # Only new and resized cells move: the routed cells are locked while the placer legalizes them. In run
 # top-H an unlocked placement moved 1,620 cells and 2,999 nets had to be routed again.
@@ -116,8 +143,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set touched $grid_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

@@ -36,23 +36,41 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# Hold and slew repair on the routed top, against sign-off's extraction of it, in a flow variant of its own
-# whose 6_final.* are the top's final views. The base variant's final database stays as its start.
+# Timing repair on the routed top, against sign-off's extraction of it, in a flow variant of its own whose
+# 6_final.* are the top's final views. The base variant's final database stays as its start. Threshold
+# swaps, which change no wire, come first (vt_fix.tcl); only what they leave goes to the repair that places
+# and routes new cells (timing_fix.tcl).
 TOP_FIX_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/timingfix
 TOP_FINAL = $(TOP_FIX_RESULTS)
 TOP_FIX_PARASITICS = $(BUILD)/signoff/top_base_parasitics
+# The routed repair reads sign-off's own extraction, so its margins are smaller than the flow's: hold 5 ps, the
+# registers that slice outputs feed 10 ps more (for flat timing), and slew 5%.
 TOP_FIX_HOLD_MARGIN ?= 5
+TOP_FIX_SLICE_HOLD_MARGIN ?= 10
+TOP_FIX_SLEW_MARGIN ?= 5
+TOP_FIX_SETUP_MARGIN ?= 3
 
 .PHONY: top-timing-fix
 top-timing-fix: top-final
-	signoff run signoff/ltm_top.toml --only parasitics -D top_final=$(TOP_RESULTS) --out $(TOP_FIX_PARASITICS)
+	signoff run signoff/ltm_top.toml --only parasitics -D top_final=$(TOP_RESULTS) -D top_base=$(TOP_RESULTS) \
+	  --out $(TOP_FIX_PARASITICS)
 	mkdir -p $(TOP_FIX_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FIX_RESULTS)/6_final.sdc
+	rm -f $(TOP_FIX_RESULTS)/vt_fix.status
 	TIMING_FIX_START=$(abspath $(TOP_RESULTS)/6_final.odb) \
 	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
-	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) TIMING_FIX_ROUTE_DRC=$(abspath $(TOP_DIR)/reports/asap7/ltm_top/base/5_route_drc.rpt) \
-	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=timing_fix RUN_SCRIPT=$(abspath flow/ltm_top/timing_fix.tcl)
+	  VT_FIX_SETUP_MARGIN=$(TOP_FIX_SETUP_MARGIN) TIMING_FIX_SLEW_MARGIN=$(TOP_FIX_SLEW_MARGIN) \
+	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=vt_fix RUN_SCRIPT=$(abspath flow/ltm_top/vt_fix.tcl)
+	grep -qx 'met\|missed' $(TOP_FIX_RESULTS)/vt_fix.status
+	if grep -qx missed $(TOP_FIX_RESULTS)/vt_fix.status; then \
+	  cp $(TOP_FIX_RESULTS)/6_1_fill.odb $(TOP_FIX_RESULTS)/vt_fix.odb && \
+	  TIMING_FIX_START=$(abspath $(TOP_FIX_RESULTS)/vt_fix.odb) \
+	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
+	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) TIMING_FIX_SLICE_HOLD_MARGIN=$(TOP_FIX_SLICE_HOLD_MARGIN) \
+	  TIMING_FIX_SLEW_MARGIN=$(TOP_FIX_SLEW_MARGIN) TIMING_FIX_ROUTE_DRC=$(abspath $(TOP_DIR)/reports/asap7/ltm_top/base/5_route_drc.rpt) \
+	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=timing_fix RUN_SCRIPT=$(abspath flow/ltm_top/timing_fix.tcl); \
+	fi
 	$(TOP_ORFS) FLOW_VARIANT=timingfix do-6_report do-gds
 
 # Constraints of every mode on the placed top
