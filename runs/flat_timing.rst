@@ -309,3 +309,67 @@ worst of the rows that sign-off lists, one path per endpoint, so a port
 whose endpoint has a worse path from elsewhere can read better there than
 it is. The arrivals of the slices' registers were measured in a separate
 session on the same inputs, outside ``make flat-timing``.
+
+Run top-I
+---------
+
+``make flat-timing`` on run top-I's final top (``timingfix/6_final.odb``)
+and the same slice, with sign-off's SPEF of each level
+(``build/signoff/top_I_final`` and ``build/signoff/ltm_slice``), four
+sessions in 1,340 s on two threads while other runs used the machine. Port
+budgets count from the top's registers' mean arrival, 847.0 ps at the slow
+corner and 560.7 ps at the fast one. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, all
+     - setup, ports
+     - setup, slice edges
+     - hold, all
+     - hold, ports
+     - hold, slice edges
+   * - func
+     - slow
+     - -3.2
+     - -3.2
+     - +34.6
+     - +24.7
+     - +57.8
+     - +30.0
+   * - func
+     - fast
+     - +185.8
+     - +185.8
+     - +384.2
+     - -1.6
+     - +6.5
+     - -1.6
+   * - shift
+     - slow
+     - +708.5
+     - +792.6
+     - +9,146.6
+     - +24.7
+     - +57.8
+     - +30.0
+   * - shift
+     - fast
+     - +793.8
+     - +840.1
+     - +9,496.2
+     - -1.6
+     - +6.5
+     - -1.6
+
+The setup miss is 180 endpoints of ``ev_sojourn`` into slice 3's event
+input registers (worst ``ev_sojourn[315]``), which the top's sign-off on the
+slice's view passes; the top's flow kept 15 ps more setup at the slices'
+clock pins for this, and the view still reads these paths at least 3 ps
+better than flat timing. The hold miss is slice 2's ``pc_data[80]`` into
+station 2's skid entry (7.0 ps of total over all endpoints), where the
+flow kept 10 ps more hold on registers that slice outputs feed. On the
+base database, before the threshold swaps, setup was -7.7 ps and hold the
+same -1.6 ps. Both stay open in ``signoff/pending``.

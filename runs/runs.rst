@@ -123,7 +123,7 @@ file.
      - `top_clock_tree.rst`, `top_grid.rst`
    * - top-H
      - top, ``7508afe``
-     - GDS, full sign-off of the base database (FAIL: hold, slew, clock slew, V7 DRC; IR not judged); repair stage stopped
+     - GDS, full sign-off of the base database (FAIL: hold, slew, clock slew, V7 DRC; IR 1.73% in a second run); repair stage stopped
      - met (sign-off)
      - 0
      - -7.7 fast (sign-off)
@@ -131,3 +131,24 @@ file.
      - 0 after routing
      - ..
      - `top_second_signoff.rst`
+   * - top-I
+     - top, ``920d35a`` (repair of ``f474186``)
+     - GDS, threshold-swap repair, full sign-off of the final database (FAIL: clock slew; M4 width tool item)
+     - +6.2 (sign-off)
+     - 0
+     - +5.6 fast (sign-off)
+     - 0
+     - 0 after routing; V7 markers gone
+     - 3,687
+     - `top_third_run.rst`, `flat_timing.rst`
+   * - slice-ECO
+     - slice, overflow ECO on slice-D with clock fix (scripts of this commit)
+     - patch, placement, full routing, timing repair and full routing again
+     - see `slice_eco.rst`
+     - ..
+     - ..
+     - ..
+     - 0 after routing
+     - ..
+     - `slice_eco.rst`
+

@@ -74,8 +74,12 @@ export GPL_TIMING_DRIVEN = 0
 # latency from its Liberty view when it balances the top's registers against the slices' clock pins.
 # Port budgets follow the tree, so the SDC is read again before repair.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+# The stations' registers lie in a thin strip along the spine. With the tree builder's own cluster limits,
+# run top-I's leaves drove about 31 registers over up to 193 um (HPWL), and 123 clock pins missed sign-off's
+# clock slew limit (184.7 ps against 60). Leaves of at most 16 sinks within 40 um gave 429 leaves of at
+# most 79 um and no register clock pin over 60 ps at the tree stage (run top-J, slow corner, placement wires).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -7,7 +7,7 @@ above a per-class threshold into 128-bit postcards. The top (`ltm_top`) holds th
 time and decay distribution, an 8:1 postcard arbiter along a central spine and a packer onto a 512-bit AXI4-Stream
 export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![Routed top (run top-H): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
+![Routed top (run top-I): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
 
 ## Status
 
@@ -21,15 +21,17 @@ The slice signs off: its last sign-off (run slice-D with the clock pin repair of
 on commit `c6e591f` with the outline goal and recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 28 groups
 passed, DRC, LVS, IR drop, both modes and all three corners among them.
 
-The top's second run (run top-H, flow of commit `7508afe`, record `runs/top_second_signoff.rst`) routed to
-0 markers. Its sign-off passes equivalence and gate-level simulation of the synthesized netlist (both failed before),
-LVS and routing; the V6 spacing markers are gone, and hold is down to -7.7 ps on 6 endpoints (from -29.3 ps on
-21). It still misses hold and slew on a few pins, has a new clock slew miss (a leaf of the tree builder's over 307 um
-of the spine) and 41 V7 markers at the slices' edges. A second sign-off run of the same database, alone in the
-build folder, gave IR drop of 1.64% on VDD and 1.73% on VSS (limit 2%; 7.42% in run top-E) and passed levels. The repair stage on the routed top
-(`make top-timing-fix`) was written and started but did not complete. Each miss stands in `signoff/pending` with
-its figure and cause. One item there is the sign-off tool's: M4 width markers on the lone via pads over the slices'
-memories, which have no layout, where the slice's own DRC on the same GDS stands in.
+The top's third run (run top-I, flow of commit `920d35a`, routed repair of `f474186`, record
+`runs/top_third_run.rst`) routed to 0 markers, and its repair stage closed timing by threshold swaps alone,
+which change no wire. Sign-off of its final database passes setup (+6.2 ps) and hold (+5.6 ps) in both modes
+at all three corners, slew, IR drop (1.63% on VDD and 1.60% on VSS, limit 2%), equivalence, gate-level
+simulation, LVS, routing and levels; the V7 markers of run top-H are gone. It fails the clock slew limit on
+123 clock pins (184.7 ps against 60): the tree builder's leaves in the spine stretch over up to 193 um. Run
+top-J, the same flow with the tree's leaves held to 16 sinks within 40 um, is the next run. Flat timing on
+run top-I misses by -3.2 ps of setup at a port into slice 3 and -1.6 ps of hold across one slice edge. Each
+miss stands in `signoff/pending` with its figure and cause. One item there is the sign-off tool's: M4 width
+markers on the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on
+the same GDS stands in (tried again with signoff 1.6d, unchanged).
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off
@@ -57,12 +59,12 @@ all three corners.
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
-| top setup / hold, sign-off | 0 ps | met / -7.7 ps (hold misses 6 endpoints) | top-H, flow of `7508afe` |
-| top IR drop | 2% | 1.73% (VSS), 1.64% (VDD) | top-H, second sign-off run, flow of `7508afe` |
-| slice and top IR drop together | 3% | 2.49% (`make targets-ir`) | slice-D with clock fix and top-H |
-| top DRC / LVS | pass | DRC fails: V7 inside M7 (41 markers), M4 width (tool item); V6 spacing gone; LVS passes | top-H, flow of `7508afe` |
-| top clock slew | 60 ps | 264.7 ps on 181 pins | top-H, flow of `7508afe` |
-| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.8 mW | top-H, flow of `7508afe` |
+| top setup / hold, sign-off | 0 ps | +6.2 / +5.6 ps | top-I, flow of `920d35a`, repair of `f474186` |
+| top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-I, flow of `920d35a` |
+| slice and top IR drop together | 3% | 2.40% (`make targets-ir`) | slice-D with clock fix and top-I |
+| top DRC / LVS | pass | DRC fails only on M4 width (tool item); V6 and V7 markers gone; LVS passes | top-I, flow of `920d35a` |
+| top clock slew | 60 ps | 184.7 ps on 123 pins | top-I, flow of `920d35a` |
+| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-I, flow of `920d35a` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
@@ -86,10 +88,13 @@ the check that the committed test cases match their generator, and the slice cou
 | `make slice-clock-fix` | the clock pin repair on the routed slice, whose result is the slice's final database |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
-| `make top-timing-fix` | hold and slew repair on the routed top against sign-off's extraction; its result is the top's final database |
+| `make top-timing-fix` | timing repair on the routed top against sign-off's extraction, threshold swaps that change no wire first; its result is the top's final database |
 | `make slice-insertion`, `make top-insertion` | clock arrival at every register of a final database, by part, at the slow and fast corners |
 | `make top-bands`, `make top-bands-fault` | holds the routed top and its LEF to the open M6 bands, and its fault case |
 | `make eco-sources` | the overflow ECO's patched copy of the RTL, benches, model and cases in `build/eco/src` |
+| `make slice-overflow-eco` | the overflow ECO on the signed-off slice: synthesis of the patched RTL, netlist patch, placement, routing, timing repair and its report (`eco/physical.mk`) |
+| `make top-overflow-eco` | the changed slice's views, and the top's ECO on them |
+| `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing and scan shift on the changed levels |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
 | `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the project's own checks |
