@@ -16,6 +16,7 @@ include tests/formal.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include eco/eco.mk
+include eco/physical.mk
 
 # Benches under sign-off. The slice's outline is a goal, which its placement check measures.
 BENCH_CHECKS_slice = lock,design,bench,placement,goals
@@ -50,11 +51,13 @@ ci-slice-bench: slice-ci-place
 	$(MAKE) reset-x model-check cases-check formal
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
-# sign-off of each level, then the project's own checks on the final databases
+# sign-off of each level, the project's own checks on the final databases, then the overflow ECO of both
+# levels with its sign-off and flat timing (eco/physical.mk)
 .PHONY: signoff signoff-slice signoff-top own-checks handoff
 
 signoff: signoff-top
 	$(MAKE) own-checks
+	$(MAKE) signoff-eco
 
 signoff-slice: slice-clock-fix
 	$(MAKE) slice-views

@@ -1,0 +1,175 @@
+# Overflow ECO: the patched RTL synthesized, its functional patch placed and routed on the signed-off slice,
+# then the signed-off top on the changed slice's views
+
+ECO_DONT_USE = '*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+ECO_THREADS ?= 4
+# Detailed routing may take more threads on a machine that has them free.
+ECO_ROUTE_THREADS ?= $(ECO_THREADS)
+
+# Synthesis of the patched sources with the slice flow's settings, once mapped and once as generic gates
+ECO_SYNTH_DIR = $(BUILD)/eco_synth
+ECO_SYNTH_RESULTS = $(ECO_SYNTH_DIR)/results/asap7/ltm_slice
+ECO_VERILOG = $(foreach file,$(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+  designs/ltm_slice_eco.json),$(abspath $(file)))
+ECO_SYNTH_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(ECO_SYNTH_DIR)) 'VERILOG_FILES=$(ECO_VERILOG)' DONT_USE_CELLS=$(ECO_DONT_USE)
+
+# The slice ECO in a work folder of its own, starting from the signed-off slice and sign-off's extraction of it
+ECO_SLICE_START ?= $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb
+ECO_SLICE_PARASITICS ?= $(BUILD)/signoff/ltm_slice/parasitics
+ECO_SLICE_DIR = $(BUILD)/ltm_slice_eco
+ECO_SLICE_INPUTS = $(ECO_SLICE_DIR)/start
+ECO_SLICE_ROUTED = $(ECO_SLICE_DIR)/results/asap7/ltm_slice/overflow
+ECO_SLICE_RESULTS = $(ECO_SLICE_DIR)/results/asap7/ltm_slice/overflowfix
+ECO_SLICE_LOGS = $(ECO_SLICE_DIR)/logs/asap7/ltm_slice/overflowfix
+ECO_SLICE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(ECO_SLICE_DIR)) FLOW_VARIANT=overflow DONT_USE_CELLS=$(ECO_DONT_USE) NUM_CORES=$(ECO_THREADS)
+ECO_SLICE_RUN = $(ECO_SLICE_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(abspath $(2))
+# The timing repair on the routed ECO, in a variant of its own whose 6_final.* are the changed slice's
+ECO_FIX_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_slice/config.mk) \
+  WORK_HOME=$(abspath $(ECO_SLICE_DIR)) FLOW_VARIANT=overflowfix DONT_USE_CELLS=$(ECO_DONT_USE) NUM_CORES=$(ECO_THREADS)
+ECO_FIX_RUN = $(ECO_FIX_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(abspath $(2))
+
+.PHONY: slice-overflow-eco eco-slice-synth eco-slice-patch eco-slice-layout eco-slice-timing eco-slice-report
+slice-overflow-eco: eco-slice-layout
+	$(MAKE) eco-slice-timing
+	$(MAKE) eco-slice-report
+
+eco-slice-synth: eco-sources
+	$(ECO_SYNTH_ORFS) FLOW_VARIANT=overflow do-yosys-canonicalize do-yosys
+	$(ECO_SYNTH_ORFS) FLOW_VARIANT=overflow_logic SYNTH_SCRIPT=$(abspath eco/logic_synth.tcl) \
+	  do-yosys-canonicalize do-yosys
+
+# Sign-off's parasitics are copied first, since the next sign-off run of the slice empties their folder.
+eco-slice-patch: eco-slice-synth
+	test -f $(ECO_SLICE_START) -a -f $(ECO_SLICE_PARASITICS)/SS.spef -a -f $(ECO_SLICE_PARASITICS)/FF.spef
+	rm -rf $(ECO_SLICE_INPUTS)
+	mkdir -p $(ECO_SLICE_INPUTS)
+	cp $(ECO_SLICE_PARASITICS)/SS.spef $(ECO_SLICE_PARASITICS)/FF.spef $(ECO_SLICE_INPUTS)/
+	ECO_START_NETLIST=$(abspath $(dir $(ECO_SLICE_START))6_final.v) \
+	  ECO_SYNTH_NETLIST=$(abspath $(ECO_SYNTH_RESULTS)/overflow_logic/1_2_yosys.v) \
+	  ECO_SYNTH_LOG=$(abspath $(ECO_SYNTH_DIR)/logs/asap7/ltm_slice/overflow/1_2_yosys.log) \
+	  ECO_PATCH=$(abspath $(ECO_SLICE_INPUTS)/overflow.patch) ECO_IGNORE_PORTS='scan_out*' \
+	  $(call ECO_SLICE_RUN,netlist_patch,eco/netlist_patch.py)
+
+eco-slice-layout: eco-slice-patch
+	rm -f $(ECO_SLICE_ROUTED)/6_*
+	ECO_START=$(abspath $(ECO_SLICE_START)) ECO_PATCH=$(abspath $(ECO_SLICE_INPUTS)/overflow.patch) \
+	  ECO_SLOW_SPEF=$(abspath $(ECO_SLICE_INPUTS)/SS.spef) ECO_FAST_SPEF=$(abspath $(ECO_SLICE_INPUTS)/FF.spef) \
+	  ECO_SDC=$(abspath eco/flow.sdc) $(call ECO_SLICE_RUN,slice_eco,eco/slice_eco.tcl)
+	$(call ECO_SLICE_RUN,route,eco/route.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
+	$(ECO_SLICE_ORFS) do-6_report do-gds
+
+# Timing repair of the routed ECO against sign-off's extraction of it, at both corners. It starts from the
+# routed variant and writes its own, so that it can be run again alone.
+ECO_TIMING_MARGIN ?= 5
+ECO_ROUTED_PARASITICS = $(ECO_SLICE_DIR)/routed_parasitics
+
+eco-slice-timing:
+	test -f $(ECO_SLICE_ROUTED)/6_final.odb
+	signoff run signoff/ltm_slice_eco.toml --only parasitics -D odb=$(ECO_SLICE_ROUTED)/6_final.odb \
+	  --out $(ECO_ROUTED_PARASITICS)
+	rm -rf $(ECO_SLICE_RESULTS)
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_SLICE_ROUTED)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SLICE_ROUTED)/6_final.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
+	ECO_TIMING_START=$(abspath $(ECO_SLICE_ROUTED)/6_final.odb) \
+	  ECO_TIMING_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/{corner}.spef \
+	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_SDC=$(abspath eco/flow.sdc) \
+	  $(call ECO_FIX_RUN,slice_timing,eco/slice_timing.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
+	$(ECO_FIX_ORFS) do-6_report do-gds
+
+# Instances changed against the signed-off slice, and the bank loop's slack before and after at the slow
+# corner, each on its own extraction: sign-off's of the start, the final report's of the ECO.
+ECO_CHANGE_LIMIT_PCT = 3
+# After the ECO: sign-off's extraction of the changed slice once it has run, else the final report's
+ECO_SLICE_SIGNOFF = $(ECO_SLICE_DIR)/signoff
+ECO_SLICE_AFTER_SPEF = $(or $(wildcard $(ECO_SLICE_SIGNOFF)/parasitics/SS.spef),$(ECO_SLICE_RESULTS)/6_final.spef)
+ECO_SLICE_REPORT = $(ECO_SLICE_DIR)/overflow_report.txt
+
+# The report reads the finished layout only, so it may be run again on its own.
+eco-slice-report:
+	test -f $(ECO_SLICE_RESULTS)/6_final.odb -a -f $(ECO_SLICE_RESULTS)/6_final.spef -a -f $(ECO_SLICE_INPUTS)/SS.spef
+	SLICE_ODB=$(abspath $(ECO_SLICE_START)) SLICE_SPEF=$(abspath $(ECO_SLICE_INPUTS)/SS.spef) \
+	  SLICE_SDC=$(abspath constraints/ltm_slice_func.sdc) \
+	  $(call ECO_FIX_RUN,timing_before,flow/ltm_slice/report_timing.tcl)
+	SLICE_ODB=$(abspath $(ECO_SLICE_RESULTS)/6_final.odb) SLICE_SPEF=$(abspath $(ECO_SLICE_AFTER_SPEF)) \
+	  SLICE_SDC=$(abspath constraints/ltm_slice_func.sdc) \
+	  $(call ECO_FIX_RUN,timing_after,flow/ltm_slice/report_timing.tcl)
+	rm -f $(ECO_SLICE_DIR)/changes.fail
+	ECO_START=$(abspath $(ECO_SLICE_START)) ECO_FINAL=$(abspath $(ECO_SLICE_RESULTS)/6_final.odb) \
+	  ECO_CHANGE_LIMIT_PCT=$(ECO_CHANGE_LIMIT_PCT) ECO_CHANGE_REPORT=$(abspath $(ECO_SLICE_DIR)/changes.txt) \
+	  $(call ECO_FIX_RUN,count_changes,eco/count_changes.py) || echo over > $(ECO_SLICE_DIR)/changes.fail
+	{ echo "Overflow ECO on the signed-off slice"; echo; echo "Patch"; cat $(ECO_SLICE_INPUTS)/overflow.patch.txt; \
+	  echo; echo "Instances"; cat $(ECO_SLICE_DIR)/changes.txt; echo; \
+	  echo "Slow corner, func mode, before on sign-off's SPEF of the start, after on $(ECO_SLICE_AFTER_SPEF)"; \
+	  for when in before after; do \
+	    grep -E '^(worst slack|tns|timing: (bank loop|[0-9]+ failing))' $(ECO_SLICE_LOGS)/timing_$$when.log \
+	      | sed "s/^/$$when: /"; \
+	  done; } > $(ECO_SLICE_REPORT)
+	@for when in before after; do \
+	  grep -q '^timing: bank loop .*worst slack' $(ECO_SLICE_LOGS)/timing_$$when.log || \
+	    { echo "eco-slice-report: no bank loop slack in timing_$$when.log"; exit 1; }; \
+	done
+	cat $(ECO_SLICE_REPORT)
+	@test ! -f $(ECO_SLICE_DIR)/changes.fail || { echo "eco-slice-report: more than $(ECO_CHANGE_LIMIT_PCT)% of the instances changed"; exit 1; }
+
+# The top: the ECO slice's views, each Liberty corner in a session of its own, then the signed-off top timed
+# and repaired only where the new views need it, and its GDS merged with the ECO slice's
+ECO_TOP_START ?= $(TOP_FINAL)/6_final.odb
+ECO_TOP_DIR = $(BUILD)/ltm_top_eco
+ECO_TOP_VIEWS = $(ECO_TOP_DIR)/views
+ECO_TOP_RESULTS = $(ECO_TOP_DIR)/results/asap7/ltm_top/overflow
+ECO_TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ltm_top/config.mk) \
+  WORK_HOME=$(abspath $(ECO_TOP_DIR)) FLOW_VARIANT=overflow VIEW_DIR=$(abspath $(ECO_TOP_VIEWS)) NUM_CORES=$(ECO_THREADS) \
+  ADDITIONAL_GDS=$(abspath $(ECO_SLICE_RESULTS)/6_final.gds)
+
+.PHONY: top-overflow-eco eco-slice-views
+eco-slice-views:
+	test -f $(ECO_SLICE_RESULTS)/6_final.odb -a -f $(ECO_SLICE_RESULTS)/6_final.spef
+	for view in lef slow typical fast; do \
+	  VIEW_ODB=$(abspath $(ECO_SLICE_RESULTS)/6_final.odb) VIEW_DIR=$(abspath $(ECO_TOP_VIEWS)) VIEW_CORNER=$$view \
+	    VIEW_SDC=$(abspath constraints/ltm_slice_views.sdc) \
+	    $(call ECO_SLICE_RUN,views_$$view,flow/views/slice_views.tcl) || exit 1; \
+	done
+	printf '%s\n' "ltm_slice views of the overflow ECO, from $(ECO_SLICE_RESULTS)/6_final.odb and its SPEF." \
+	  "Each Liberty view was written in a session with only its own corner loaded." > $(ECO_TOP_VIEWS)/README.txt
+
+top-overflow-eco: eco-slice-views
+	test -f $(ECO_TOP_START)
+	rm -f $(ECO_TOP_RESULTS)/6_*
+	ECO_TOP_START=$(abspath $(ECO_TOP_START)) ECO_TOP_SLICE_LEF=$(abspath $(ECO_TOP_VIEWS)/ltm_slice.lef) \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  $(ECO_TOP_ORFS) run RUN_LOG_NAME_STEM=top_eco RUN_SCRIPT=$(abspath eco/top_eco.tcl)
+	$(ECO_TOP_ORFS) do-6_report do-gds
+
+# Sign-off of the changed slice, in the folder that the changed top's configuration reads it from
+.PHONY: signoff-slice-eco signoff-top-eco
+signoff-slice-eco:
+	signoff run signoff/ltm_slice_eco.toml --out $(ECO_SLICE_SIGNOFF)
+
+signoff-top-eco:
+	signoff run signoff/ltm_top_eco.toml --out $(ECO_TOP_DIR)/signoff
+
+# Flat timing across the eight changed slices and the changed top, on each level's sign-off extraction
+.PHONY: flat-timing-eco signoff-eco
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_SLICE_ODB=$(ECO_SLICE_RESULTS)/6_final.odb FLAT_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
+	  FLAT_SLICE_SPEF='$(ECO_SLICE_SIGNOFF)/parasitics/{CORNER}.spef' \
+	  FLAT_TOP_SPEF='$(ECO_TOP_DIR)/signoff/parasitics/{CORNER}.spef' \
+	  FLAT_SLICE_LIBERTY='$(ECO_TOP_VIEWS)/ltm_slice_{corner}.lib' FLAT_DIR=$(BUILD)/flat_timing_eco
+
+# Both ECOs on the signed-off levels, their sign-off and flat timing
+signoff-eco:
+	$(MAKE) slice-overflow-eco
+	$(MAKE) signoff-slice-eco
+	$(MAKE) top-overflow-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) flat-timing-eco
+	$(MAKE) scan-flush-eco
+
+# Every scan chain of the changed slice, alone and in the changed top, shifts a pattern through
+.PHONY: scan-flush-eco
+scan-flush-eco:
+	$(MAKE) scan-flush-slice scan-flush-top SCAN_SLICE_ODB=$(ECO_SLICE_RESULTS)/6_final.odb \
+	  SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan_flush_eco

@@ -1,0 +1,105 @@
+# Overflow ECO at the top: the signed-off top on the changed slice's views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_TOP_START)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_steps.tcl]
+
+# The top is neither placed nor routed again around the slices, so the changed slice's abstract must keep
+# the outline and every pin shape of the one in the top database.
+set master [[ord::get_db] findMaster ltm_slice]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(ECO_TOP_SLICE_LEF)]
+set lef [read $file]
+close $file
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> width height] ||
+    round($width * $dbu) != [$master getWidth] || round($height * $dbu) != [$master getHeight]} {
+  error "top_eco: the changed slice's outline differs from the top's slice"
+}
+set lef_pins 0
+foreach {match pin body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $lef] {
+  incr lef_pins
+  set mterm [$master findMTerm [string map {\\ {}} $pin]]
+  if {$mterm eq "NULL"} {
+    error "top_eco: pin $pin of the changed slice is not on the top's slice"
+  }
+  set shapes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $body] {
+    lappend shapes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}]]
+  }
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[lsort $shapes] ne [lsort $boxes]} {
+    error "top_eco: pin $pin of the changed slice has other shapes than the top's slice"
+  }
+}
+if {$lef_pins != [llength [$master getMTerms]]} {
+  error "top_eco: the changed slice has $lef_pins pins, the top's slice [llength [$master getMTerms]]"
+}
+puts "top_eco: the changed slice keeps its outline and $lef_pins pins"
+
+# Extraction of the signed-off top, then its constraints, whose port delays count from the mean clock arrival
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+
+# Paths into and out of the slices, where the changed views can move the top's timing
+set slice_pins [get_pins -of_objects [get_cells * -filter "ref_name == ltm_slice"]]
+proc boundary_slack {pins} {
+  set worst {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      puts "top_eco: $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}] through the slice pins $slack ps"
+      if {$slack ne "none"} {
+        lappend worst $slack
+      }
+    }
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set boundary [boundary_slack $slice_pins]
+
+# Repair only when the slices' paths miss. Misses elsewhere in the top are the top's own and stay as they are.
+if {$boundary < 0} {
+  foreach inst [$block getInsts] {
+    set start_master([$inst getName]) [[$inst getMaster] getName]
+  }
+  remove_fillers
+  repair_timing -setup -hold -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_master($name)] || $start_master($name) ne [[$inst getMaster] getName]} {
+      set ::movable($name) 1
+    }
+  }
+  puts "top_eco: [array size ::movable] cells added or resized"
+  legalize
+  check_placement
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  route_again $::env(REPORTS_DIR)/eco_route_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  boundary_slack $slice_pins
+} else {
+  puts "top_eco: the slices' paths meet timing on the changed views, so the top is left as it is"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
