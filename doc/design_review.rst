@@ -233,12 +233,12 @@ overflow rule on the patched RTL, with its fault cases.
      - The plan said both that the loop must keep at least 60 ps of setup slack and that this margin was kept for the ECO, so the floor after the ECO was not stated.
      - minor
      - The 60 ps were the ECO's allowance. After the ECO the loop must keep a setup slack of at least 0 ps at the slow corner (specification, Bank loop).
-     - ``make slice-timing`` (bank loop line) on the signed-off and on the ECO database, and ``make flat-timing`` on the ECO databases of both levels: not run yet
+     - ``make eco-slice-report`` (bank loop line): +91.8 ps on the signed-off slice and -16.4 ps on the ECO's first routed database (record *Overflow ECO on the slice*), so the rule is not met yet; ``make flat-timing-eco`` on the ECO databases of both levels: not run, since the slice's ECO is not closed and the top's ECO was not built
    * - O5
      - The frozen release wrote bit 63 and bit 31 of ``HIST_DATA0`` as 0, so its netlist has no flip-flops for them. The ECO adds 29 flip-flops a slice that need scan stitching and count against the limit of 3% of the slice's instances.
      - serious
      - The specification's Overflow section lists the new flip-flops and the checks that judge them.
-     - The ECO's instance count report, sign-off's equivalence check of the ECO netlist against the patched RTL, ``make scan-flush-slice`` on the ECO netlist and the four-state reset check on the patched RTL: not run yet. ``make reset-x`` reads the frozen RTL only.
+     - Sign-off of the ECO's second routed form (``signoff/ltm_slice_eco.toml``): equivalence of the ECO netlist with the patched RTL's synthesis passed, and the 3% goal read 2.993% of the signed-off slice's 51,454 instances; ``make scan-flush-slice`` on that database: 8 chains of 6,569 flops (29 new) shift. The four-state reset check on the patched RTL: not run; ``make reset-x`` reads the frozen RTL only.
    * - O6
      - Histograms and decay said that an overflowing event halves its word "instead", although the event is counted, and that the counts are exact, which a halving breaks. Overflow said that flagged counters count at half weight or less, although events after the halving count in full. Aliasing gave 1,400 cycles for a walk and Quantiles and the specification 1,500. Bit 15 of ``HIST_DATA0`` and ``HIST_DATA1`` and bit 31 of ``HIST_DATA1`` were not specified.
      - minor

@@ -73,6 +73,9 @@ eco-slice-timing:
 	mkdir -p $(ECO_SLICE_RESULTS)
 	cp $(ECO_SLICE_ROUTED)/6_final.sdc $(ECO_SLICE_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SLICE_ROUTED)/6_final.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
+	ECO_START=$(abspath $(ECO_SLICE_START)) ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
+	  $(call ECO_FIX_RUN,start_cells,eco/start_cells.py)
+	ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
 	ECO_TIMING_START=$(abspath $(ECO_SLICE_ROUTED)/6_final.odb) \
 	  ECO_TIMING_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/{corner}.spef \
 	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_SDC=$(abspath eco/flow.sdc) \

@@ -72,5 +72,80 @@ without access points (DRT-1231), at ``registers.counter_value[4][30]/SI``
 and ``scanner.g_walker[2].scaled_last/SE`` among them, and each time the
 nets of the cells within 2 um were routed again too; it then ended with 655
 markers (303 shorts, 187 end-of-line keep-outs, 104 spacing) spread over the
-whole slice. The stage now routes the whole slice again, as the layout
-stage does.
+whole slice.
+
+The second form routed the whole slice again from a new global route, as
+the layout stage does: 0 markers in 72 minutes on 6 threads (17.1 GB).
+Sign-off of that database (``make signoff-slice-eco``) passed bench,
+coverage, mutants, gate-level simulation, equivalence with the patched
+RTL's synthesis, the RTL check, DRC, LVS, routing, IR drop, power
+(98.1 mW) and the goals (2.993% of the instances changed, limit 3%), and
+failed three groups:
+
+- slack: setup -279.9 ps at the slow corner on 105 endpoints
+  (``registers.hist_addr[3]`` to ``registers.hist_data0[31]``, through
+  ``_48897_``, an ``INVx4`` of the signed-off slice driving 42 loads, and a
+  new ``NOR2x2`` driving 30 fF in 311 ps), -39.0 ps at the typical corner,
+  hold -6.5 ps on 4 endpoints at the fast corner (``timestamp`` inputs);
+- electrical: slew over 0.32 ns on 196 pins, worst 0.87 ns at
+  ``overflow_cell_390/A``; the stage had no slew repair;
+- frozen: 4 cells of the signed-off slice that the stage resized had moved
+  in legalization (``_53174_``, ``_56941_``, ``_71452_``, ``place4726``).
+
+The new wires of the full routing moved the patch's long nets: the same
+path read -84.5 ps after the first routing, +6.9 ps in this stage's repair
+on that routing, and -279.9 ps after routing again. A timing stage that
+routes everything again therefore does not converge.
+
+The third form (``eco/slice_timing.tcl`` as committed) starts again from
+the layout stage's routed database and its sign-off SPEF, holds every cell
+of the signed-off slice and every register (dont_touch), so that only the
+patch's own cells are resized or buffered and no start cell moves, adds a
+slew repair, and routes only the nets of new and resized cells; a routing
+marker left at the end stops it. Holding the start cells with dont_touch
+stopped the resizer (RSZ-3006, a buffer before a load that is dont_touch),
+so the stage lets the repair run and then takes back every change to a
+start cell except a threshold twin of the same outline and pins, in three
+rounds. On the first routing's SPEF it reached setup -17.8 ps (from
+-84.5) and hold +2.4 ps, with 37 cells added or resized, 11 threshold swaps
+of start cells kept, 9 resizes of start cells taken back and no start
+cell moved; 66 nets were to be routed again. Detailed routing stopped twice
+on the same two pins as before (``registers.counter_value[4][30]/SI`` and
+``scanner.g_walker[2].scaled_last/SE``), and its third attempt was stopped
+for memory while the top's run top-J was routing beside it (1.6 GB left).
+It was not run again in this session.
+
+Bank loop
+---------
+
+``make eco-slice-report`` (``flow/ltm_slice/report_timing.tcl``, slow
+corner, func mode): the bank loop had +91.8 ps on the signed-off slice with
+sign-off's SPEF, and -16.4 ps on the layout stage's routed ECO with the
+final report's extraction (``g_bank[0].histogram_bank.loop_value[10]``), so
+the change took 108 ps against the 60 ps kept for it. It was not measured
+on the later forms: the worst paths of the second form's sign-off were in
+the register block.
+
+State
+-----
+
+The overflow ECO of the slice is not closed. The sign-off figures of the
+second form above are the best that were measured; its database was
+replaced by the third form's start, and ``make slice-overflow-eco`` builds
+it again from committed files. What blocks closure:
+
+- the patch's cells sit at the median of the pins that they join, which for
+  the register read-back and the halving selects lies across the slice,
+  and the layout stage repaired them before their nets had parasitics, so
+  the routed patch carries long nets behind weak cells (the worst path
+  goes through an ``INVx4`` of the signed-off slice that drives 42 loads);
+- a routing of the whole slice moves those nets by tens of picoseconds, and
+  an incremental one stops at two pins near the patch that lose their
+  access points.
+
+A next attempt should place the patch's cells by timing (estimated
+parasitics on every net, then repair) before the first routing, and clear
+the two pins' neighbourhood before the incremental route. The ECO's
+instance share was 2.993% of the signed-off slice's 51,454 instances in
+the second form, against the 3% goal, so it has almost no room for more
+cells.

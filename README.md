@@ -34,8 +34,14 @@ markers on the lone via pads over the slices' memories, which have no layout, wh
 the same GDS stands in (tried again with signoff 1.6d, unchanged).
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
-runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off
-databases, its sign-off configurations and the release have not been done.
+runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off slice
+(`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist with 1,440 cells from a synthesis of
+the patched RTL, places and routes them and repairs timing. Its best sign-off (`signoff/ltm_slice_eco.toml`)
+passes bench, coverage, mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop and
+the 3% goal (2.993%), and fails setup (-279.9 ps), hold (-6.5 ps), slew and the frozen placement, so the
+slice's ECO is not closed. The top's ECO on the changed slice (`make top-overflow-eco`), its sign-off, flat
+timing across the changed slices, the hand-off of the ECO and release 1.0 have not been run. The ECO's netlist
+patch calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
 
