@@ -114,6 +114,9 @@ report_worst_slack -min -digits 1
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -skip_buffer_removal -setup_margin 2
 }
+puts "timing_fix: after setup repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 foreach inst $held_registers {
   $inst setDoNotTouch 0
