@@ -113,7 +113,13 @@ cell moved; 66 nets were to be routed again. Detailed routing stopped twice
 on the same two pins as before (``registers.counter_value[4][30]/SI`` and
 ``scanner.g_walker[2].scaled_last/SE``), and its third attempt was stopped
 for memory while the top's run top-J was routing beside it (1.6 GB left).
-It was not run again in this session.
+Run again alone on 5 threads, it repaired to the same figures, stopped at the
+same two pins, routed the nets of the cells within 2 um of each again, and
+ended detailed routing with 994 markers (446 shorts, 315 end-of-line
+keep-outs, 125 spacing, 51 end-of-line spacing, 43 cut spacing); the stage
+then stopped, as it must, without writing a database. This is the third
+timing stage that does not reach a clean routed slice: two incremental
+routes (655 and 994 markers) and one full route (clean, but -279.9 ps).
 
 Bank loop
 ---------
