@@ -156,3 +156,34 @@ slice 3; -7.7 ps on the base database before the swaps, -11.0 ps in run
 top-E), and func and shift fast hold -1.6 ps across a slice edge (slice 2's
 ``pc_data[80]`` into station 2's skid entry; -3.7 ps in run top-E). The
 ports' hold, -29.3 ps in run top-E, now meets. Both misses stay open.
+
+Run top-J
+---------
+
+Run top-J is the flow of commit ``273d8da``: run top-I's flow with the
+tree's leaves held to at most 16 sinks within 40 um (``CTS_ARGS``). Its
+tree stage gave 429 leaves, and the far-register move then moved 90
+registers. Global routing had no overflow; setup repair there stopped at
+-25.0 ps against the slices' extra 15 ps (into ``g_slice[0]``'s
+``ev_sojourn``). Detailed routing took 109 minutes on 8 threads and 35.8
+GB at its peak (23.0 GB in run top-I) and ended with 0 markers; a slice
+ECO routing beside it was stopped to keep memory.
+
+``make top-timing-fix``: the threshold swaps (3 for setup, 8 slew drivers)
+took setup from -9.6 to +3.3 ps but left hold at -6.7 ps, so the placing and
+routing repair ran. Sign-off of the swaps' database (timing groups only,
+``--only parasitics,slack,clocks,electrical``, ``build/signoff/top_J_vtfix``):
+
+- clocks: pass, clock slew included (184.7 ps on 123 pins in run top-I);
+- electrical: pass; setup: met (+3.3 ps);
+- hold: -6.0 ps at the fast corner on 16 endpoints, worst ``timestamp[22]``
+  into ``u_time_dist``, in both modes.
+
+The placing and routing repair inserted 33 hold buffers (hold +5.0 ps
+against its margins, which broke setup to -72.6 ps on the packer's
+``exp_tready`` paths), then repaired setup again with 41 resizes (35 of
+them threshold swaps) and one clone: 68 cells added, resized or moved, 107
+nets to route again. Detailed routing stopped on a pin without access
+point (``u_packer/exp_tdata[503]/SI``, the same pin as in run top-H's
+repair), the stage routed the 179 nets around it again, and its second
+detailed routing went from 754 to 522 markers in two iterations.
