@@ -151,4 +151,13 @@ file.
      - 0 after routing
      - ..
      - `slice_eco.rst`
-
+   * - top-J
+     - top, ``273d8da``
+     - GDS; threshold swaps; sign-off timing groups of that database (clock slew passes, hold -6.0 ps); routed repair still routing at the session's end
+     - +3.3 (sign-off)
+     - 0
+     - -6.0 fast (sign-off)
+     - 0
+     - 0 after routing
+     - ..
+     - `top_third_run.rst`

@@ -27,7 +27,10 @@ which change no wire. Sign-off of its final database passes setup (+6.2 ps) and 
 at all three corners, slew, IR drop (1.63% on VDD and 1.60% on VSS, limit 2%), equivalence, gate-level
 simulation, LVS, routing and levels; the V7 markers of run top-H are gone. It fails the clock slew limit on
 123 clock pins (184.7 ps against 60): the tree builder's leaves in the spine stretch over up to 193 um. Run
-top-J, the same flow with the tree's leaves held to 16 sinks within 40 um, is the next run. Flat timing on
+top-J, the same flow with the tree's leaves held to 16 sinks within 40 um, routed to 0 markers and passes
+sign-off's clock slew, setup and slew checks after its threshold swaps, but misses hold by 6.0 ps on 16
+endpoints; its routed repair had not finished routing when this was written, so run top-I stays the top of
+record. Flat timing on
 run top-I misses by -3.2 ps of setup at a port into slice 3 and -1.6 ps of hold across one slice edge. Each
 miss stands in `signoff/pending` with its figure and cause. One item there is the sign-off tool's: M4 width
 markers on the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on
@@ -70,6 +73,7 @@ all three corners.
 | slice and top IR drop together | 3% | 2.40% (`make targets-ir`) | slice-D with clock fix and top-I |
 | top DRC / LVS | pass | DRC fails only on M4 width (tool item); V6 and V7 markers gone; LVS passes | top-I, flow of `920d35a` |
 | top clock slew | 60 ps | 184.7 ps on 123 pins | top-I, flow of `920d35a` |
+| top clock slew, run top-J (timing groups only) | 60 ps | pass; hold -6.0 ps on 16 endpoints in the same run | top-J, flow of `273d8da` |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-I, flow of `920d35a` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
