@@ -153,7 +153,7 @@ file.
      - `slice_eco.rst`
    * - top-J
      - top, ``273d8da``
-     - GDS; threshold swaps; sign-off timing groups of that database (clock slew passes, hold -6.0 ps); routed repair still routing at the session's end
+     - GDS; threshold swaps; sign-off timing groups of that database (clock slew passes, hold -6.0 ps); routed repair stopped as not converging (522, 1,118, 752 markers)
      - +3.3 (sign-off)
      - 0
      - -6.0 fast (sign-off)

@@ -186,4 +186,9 @@ them threshold swaps) and one clone: 68 cells added, resized or moved, 107
 nets to route again. Detailed routing stopped on a pin without access
 point (``u_packer/exp_tdata[503]/SI``, the same pin as in run top-H's
 repair), the stage routed the 179 nets around it again, and its second
-detailed routing went from 754 to 522 markers in two iterations.
+detailed routing went from 754 to 522, 1,118 and 752 markers in four
+iterations. It was stopped as not converging. Like run top-H's repair, it
+shows that routing new cells into the routed spine does not converge with
+this router; the hold miss of run top-J (16 port endpoints, 6.0 ps) needs
+either more hold margin on the port-fed registers at the tree stage or a
+repair that places its buffers where pin access is free.

@@ -29,8 +29,8 @@ simulation, LVS, routing and levels; the V7 markers of run top-H are gone. It fa
 123 clock pins (184.7 ps against 60): the tree builder's leaves in the spine stretch over up to 193 um. Run
 top-J, the same flow with the tree's leaves held to 16 sinks within 40 um, routed to 0 markers and passes
 sign-off's clock slew, setup and slew checks after its threshold swaps, but misses hold by 6.0 ps on 16
-endpoints; its routed repair had not finished routing when this was written, so run top-I stays the top of
-record. Flat timing on
+endpoints; its routed repair did not converge in detailed routing and was stopped, so run top-I stays the top
+of record. Flat timing on
 run top-I misses by -3.2 ps of setup at a port into slice 3 and -1.6 ps of hold across one slice edge. Each
 miss stands in `signoff/pending` with its figure and cause. One item there is the sign-off tool's: M4 width
 markers on the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on
