@@ -164,8 +164,10 @@ foreach net $touched {
 global_route -end_incremental
 puts "timing_fix: [llength $changed] cells added, resized or moved, [llength $touched] nets routed again"
 
-# The router can stop on a pin that has lost its access point (DRT-1231): the nets of the cells within
-# 2 um of it are then routed again as well.
+# The router can stop on a pin that has lost its access point (DRT-1231), on a net that the repair did not
+# touch. That net's wires are then destroyed too, and the route run again. (An earlier form destroyed the
+# nets of every cell within 2 um of the pin, about 180 nets each time, and the route then no longer
+# converged: 522, 1,118 and 752 markers at the top, 994 at the slice.)
 for {set attempt 1} {true} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/timing_fix_route_drc.rpt -verbose 1} message]} {
     break
@@ -178,33 +180,20 @@ for {set attempt 1} {true} {incr attempt} {
   if {$attempt >= 8 || [llength $found] == 0} {
     error "timing_fix: detailed route failed: $message"
   }
-  regexp {^(.*)/([^/]+)$} [lindex $found end] -> inst_name term_name
+  set pin_name [lindex $found end]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  set box [$inst getBBox]
-  set margin [ord::microns_to_dbu 2.0]
-  set cleared 0
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
+  if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
+    error "timing_fix: no net on $pin_name, which has no access point"
   }
-  puts "timing_fix: no access point at [lindex $found end], $cleared nets around it routed again"
+  set net [[$inst findITerm $term_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "timing_fix: no access point at $pin_name, its net [$net getName] routed again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

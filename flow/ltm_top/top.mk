@@ -39,7 +39,7 @@ top-final: top-route
 # Timing repair on the routed top, against sign-off's extraction of it, in a flow variant of its own whose
 # 6_final.* are the top's final views. The base variant's final database stays as its start. Threshold
 # swaps, which change no wire, come first (vt_fix.tcl); only what they leave goes to the repair that places
-# and routes new cells (timing_fix.tcl).
+# and routes new cells (timing_fix.tcl), and only where sign-off's timing groups fail on the swaps' result.
 TOP_FIX_RESULTS = $(TOP_DIR)/results/asap7/ltm_top/timingfix
 TOP_FINAL = $(TOP_FIX_RESULTS)
 TOP_FIX_PARASITICS = $(BUILD)/signoff/top_base_parasitics
@@ -49,6 +49,11 @@ TOP_FIX_HOLD_MARGIN ?= 5
 TOP_FIX_SLICE_HOLD_MARGIN ?= 10
 TOP_FIX_SLEW_MARGIN ?= 5
 TOP_FIX_SETUP_MARGIN ?= 3
+# The threshold swaps' hold target: in run top-J they read hold 0.5 to 0.7 ps worse than sign-off did.
+TOP_FIX_VT_HOLD_MARGIN ?= 2
+# Whether the routed repair runs after the swaps is sign-off's decision: its slack and electrical groups on
+# the swaps' database, in a folder of their own.
+TOP_FIX_VT_CHECK = $(BUILD)/signoff/top_vt_check
 
 .PHONY: top-timing-fix
 top-timing-fix: top-final
@@ -60,10 +65,17 @@ top-timing-fix: top-final
 	rm -f $(TOP_FIX_RESULTS)/vt_fix.status
 	TIMING_FIX_START=$(abspath $(TOP_RESULTS)/6_final.odb) \
 	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
-	  VT_FIX_SETUP_MARGIN=$(TOP_FIX_SETUP_MARGIN) TIMING_FIX_SLEW_MARGIN=$(TOP_FIX_SLEW_MARGIN) \
+	  VT_FIX_SETUP_MARGIN=$(TOP_FIX_SETUP_MARGIN) VT_FIX_HOLD_MARGIN=$(TOP_FIX_VT_HOLD_MARGIN) \
+	  TIMING_FIX_SLEW_MARGIN=$(TOP_FIX_SLEW_MARGIN) \
 	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=vt_fix RUN_SCRIPT=$(abspath flow/ltm_top/vt_fix.tcl)
 	grep -qx 'met\|missed' $(TOP_FIX_RESULTS)/vt_fix.status
-	if grep -qx missed $(TOP_FIX_RESULTS)/vt_fix.status; then \
+	rm -rf $(TOP_FIX_RESULTS)/vt_check
+	mkdir -p $(TOP_FIX_RESULTS)/vt_check
+	ln -s ../6_1_fill.odb $(TOP_FIX_RESULTS)/vt_check/6_final.odb
+	signoff run signoff/ltm_top.toml --only parasitics,slack,electrical -D top_final=$(TOP_FIX_RESULTS)/vt_check \
+	  -D top_base=$(TOP_RESULTS) --out $(TOP_FIX_VT_CHECK) | tee $(TOP_FIX_RESULTS)/vt_check.log || true
+	if grep -q '^FAIL' $(TOP_FIX_RESULTS)/vt_check.log || ! grep -q '^PASS  slack' $(TOP_FIX_RESULTS)/vt_check.log || \
+	   ! grep -q '^PASS  electrical' $(TOP_FIX_RESULTS)/vt_check.log; then \
 	  cp $(TOP_FIX_RESULTS)/6_1_fill.odb $(TOP_FIX_RESULTS)/vt_fix.odb && \
 	  TIMING_FIX_START=$(abspath $(TOP_FIX_RESULTS)/vt_fix.odb) \
 	  TIMING_FIX_SPEF=$(abspath $(TOP_FIX_PARASITICS))/parasitics/{corner}.spef \
