@@ -373,3 +373,32 @@ station 2's skid entry (7.0 ps of total over all endpoints), where the
 flow kept 10 ps more hold on registers that slice outputs feed. On the
 base database, before the threshold swaps, setup was -7.7 ps and hold the
 same -1.6 ps. Both stay open in ``signoff/pending``.
+
+Run top-J
+---------
+
+``make flat-timing`` on run top-J's final database (threshold-swap repair
+of commit ``bd9adb0``) and the slice's final database, with sign-off's
+SPEF of each (``FLAT_TOP_SPEF=build/signoff/top_J_final/parasitics/{CORNER}.spef``,
+``FLAT_DIR=build/flat_timing_J``). From its summary:
+
+::
+
+                             setup (ps)                          hold (ps)
+  mode   corner    worst       TNS    ports   edges     worst       TNS    ports   edges
+  func   slow        2.5       0.0      5.6    52.8       7.1       0.0     62.5    24.9
+  func   fast      188.1       0.0    188.1   418.7      -2.0      -4.6     -2.0     9.5
+  shift  slow      710.1       0.0    790.4  9164.8       7.1       0.0     62.5    24.9
+  shift  fast      794.1       0.0    838.9  9530.7      -2.0      -4.6     -2.0     9.5
+
+Setup meets in every mode and corner (-3.2 ps at a port in run top-I), and
+hold across the slices' edges meets with 9.5 ps (-1.6 ps in run top-I).
+The one miss is hold at a port: ``ev_port[109]`` into slice 4's
+``event_in.lane_port[13]`` (-2.0 ps, 4.6 ps of total), whose path at the
+top is one input buffer (``input4708``, LVT); the rest of it, six buffers,
+is the slice's. The top's sign-off, on the slice's fast view, passes it:
+the view reads hold inside the slice better than flat timing does, as
+sign-off's notes on partitions warn (4 to 6 ps). It stays open in
+``signoff/pending``; its fix is either more hold on the slice's event
+inputs in the slice's budget or a hold buffer at the top's port, which
+needs the routed repair that has not converged at the top.

@@ -161,3 +161,13 @@ file.
      - 0 after routing
      - ..
      - `top_third_run.rst`
+   * - top-J repair
+     - top, ``273d8da`` (repair of ``bd9adb0``)
+     - threshold swaps for setup, slew and hold (leaf and branch buffers of the capturing registers); full sign-off (FAIL only on the pending row of top-I's clock slew; DRC open on the M4 width tool item; record open)
+     - +3.3 (sign-off)
+     - 0
+     - +0.3 fast (sign-off)
+     - 0
+     - 0 after routing (no wire changed)
+     - 3,695.9
+     - `top_third_run.rst`, `flat_timing.rst`

@@ -192,3 +192,60 @@ shows that routing new cells into the routed spine does not converge with
 this router; the hold miss of run top-J (16 port endpoints, 6.0 ps) needs
 either more hold margin on the port-fed registers at the tree stage or a
 repair that places its buffers where pin access is free.
+
+Run top-J, repaired by threshold swaps alone
+--------------------------------------------
+
+The repair stage of commit ``bd9adb0`` on run top-J's routed base database
+(``make -o top-final top-timing-fix TOP_DIR=build/ltm_top_J``, against
+sign-off's extraction of that database). Tool lines, from its log:
+
+::
+
+  vt_fix: before
+  worst slack max -9.6
+  worst slack min -6.7
+  vt_fix: 3 cells swapped for setup
+  vt_fix: 8 drivers swapped for slew
+  vt_fix: 33 clock cells above the ports' reference registers keep their threshold
+  vt_fix: hold round 0 leaves setup -16.2 ps at u_packer/packed_count[2]$_SDFF_PN0_/D from exp_tready
+  vt_fix: hold round 0, 6 cells swapped for setup
+  vt_fix: hold round 0, 13 swaps, worst hold -2.2 ps
+  vt_fix: hold round 2, 1 swaps, worst hold -0.2 ps
+  vt_fix: 15 cells swapped for hold, 0 taken back for setup
+
+Diagnosis. The hold miss was 16 ``timestamp`` inputs into ``u_time_dist``,
+whose data path is an input buffer and a hold buffer, both LVT already, so
+a slower threshold was not available there; the capturing registers'
+leaf was clocked 72 ps after the ports' reference register at the fast
+corner. The stage now clocks those leaves earlier by giving the leaf
+buffer, and if needed up to five buffers above it, their SLVT twin (same
+outline and pins, so no wire changes), never a buffer that also clocks a
+port's reference register. Clocking the packer's port registers earlier
+broke setup from ``exp_tready`` (-16.2 ps); setup swaps on those paths ran
+again after each hold round and met it. A first form without that step
+took back its branch swaps and stopped at -3.6 ps of hold; a second form
+with four levels stopped at -1.6 ps.
+
+The stage's own timing still read hold -0.2 ps, so it wrote ``missed``; the
+flow now lets sign-off decide (``--only parasitics,slack,electrical`` on the
+swaps' database): slack and electrical passed, so the routed repair, whose
+detailed routing has not converged at the top (runs top-H and top-J), did
+not run. The final database is the swaps' database with its report and
+GDS.
+
+Full sign-off of run top-J's final database (``build/signoff/top_J_final``,
+not recorded since it does not pass):
+
+- slack: setup +3.3 ps, hold +0.3 ps (figures ``setup_slack_ns=0.003338``,
+  ``hold_slack_ns=0.000324``), 30 of 30 items;
+- clocks: every check passes; the group failed only on the pending row for
+  run top-I's clock slew, now removed;
+- electrical, equivalence, gate-level simulation, LVS, routing, grid, IR
+  drop, power (797.25 mW), levels and goals: pass;
+- DRC: open on the tool row ``M4.W.3`` alone, 11,108 markers of the same
+  kind (tried again with signoff 1.6d as asked);
+- record: open, run top-J's figures differ from run top-E's recorded ones.
+
+Run top-J is now the top of record (``build/ltm_top`` links to it on this
+machine).

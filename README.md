@@ -7,7 +7,7 @@ above a per-class threshold into 128-bit postcards. The top (`ltm_top`) holds th
 time and decay distribution, an 8:1 postcard arbiter along a central spine and a packer onto a 512-bit AXI4-Stream
 export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![Routed top (run top-I): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
+![Routed top (run top-J): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
 
 ## Status
 
@@ -21,20 +21,19 @@ The slice signs off: its last sign-off (run slice-D with the clock pin repair of
 on commit `c6e591f` with the outline goal and recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 28 groups
 passed, DRC, LVS, IR drop, both modes and all three corners among them.
 
-The top's third run (run top-I, flow of commit `920d35a`, routed repair of `f474186`, record
-`runs/top_third_run.rst`) routed to 0 markers, and its repair stage closed timing by threshold swaps alone,
-which change no wire. Sign-off of its final database passes setup (+6.2 ps) and hold (+5.6 ps) in both modes
-at all three corners, slew, IR drop (1.63% on VDD and 1.60% on VSS, limit 2%), equivalence, gate-level
-simulation, LVS, routing and levels; the V7 markers of run top-H are gone. It fails the clock slew limit on
-123 clock pins (184.7 ps against 60): the tree builder's leaves in the spine stretch over up to 193 um. Run
-top-J, the same flow with the tree's leaves held to 16 sinks within 40 um, routed to 0 markers and passes
-sign-off's clock slew, setup and slew checks after its threshold swaps, but misses hold by 6.0 ps on 16
-endpoints; its routed repair did not converge in detailed routing and was stopped, so run top-I stays the top
-of record. Flat timing on
-run top-I misses by -3.2 ps of setup at a port into slice 3 and -1.6 ps of hold across one slice edge. Each
-miss stands in `signoff/pending` with its figure and cause. One item there is the sign-off tool's: M4 width
-markers on the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on
-the same GDS stands in (tried again with signoff 1.6d, unchanged).
+The top of record is run top-J (flow of commit `273d8da`, repair stage of `bd9adb0`, record
+`runs/top_third_run.rst`): the tree's leaves held to 16 sinks within 40 um, routed to 0 markers, and timing
+closed by threshold swaps alone, which change no wire (setup and slew on the data path, hold by clocking the
+capturing leaves of the `timestamp` inputs earlier). Its full sign-off (`build/signoff/top_J_final`) passes
+setup (+3.3 ps) and hold (+0.3 ps) in both modes at all three corners, clocks (clock slew included, which run
+top-I failed on 123 pins), electrical, IR drop, equivalence, gate-level simulation, LVS, routing, power and
+levels. It is not SIGNOFF PASS: DRC stays open on one item that is the sign-off tool's (M4 width markers on
+the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on the same GDS
+stands in; tried again with signoff 1.6d on run top-J, 11,108 markers of the same kind), and no top run is
+recorded. Flat timing on run top-J (`runs/flat_timing.rst`) meets setup everywhere (+2.5 ps) and hold across
+the slices' edges (+9.5 ps), and misses hold by 2.0 ps at one port into slice 4 at the fast corner, which the
+top's sign-off on the slice's view passes. Each open item stands in `signoff/pending` with its figure and
+cause.
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off slice
@@ -68,13 +67,13 @@ all three corners.
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
-| top setup / hold, sign-off | 0 ps | +6.2 / +5.6 ps | top-I, flow of `920d35a`, repair of `f474186` |
-| top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-I, flow of `920d35a` |
-| slice and top IR drop together | 3% | 2.40% (`make targets-ir`) | slice-D with clock fix and top-I |
-| top DRC / LVS | pass | DRC fails only on M4 width (tool item); V6 and V7 markers gone; LVS passes | top-I, flow of `920d35a` |
-| top clock slew | 60 ps | 184.7 ps on 123 pins | top-I, flow of `920d35a` |
-| top clock slew, run top-J (timing groups only) | 60 ps | pass; hold -6.0 ps on 16 endpoints in the same run | top-J, flow of `273d8da` |
-| top power, sustained workload | no limit; the plan's budget is about 300 mW | 796.9 mW | top-I, flow of `920d35a` |
+| top setup / hold, sign-off | 0 ps | +3.3 / +0.3 ps | top-J, flow of `273d8da`, repair of `bd9adb0` |
+| top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-J, flow of `273d8da` (the same in top-I) |
+| slice and top IR drop together | 3% | 2.40% (`make targets-ir`, run on top-I; top-J's top drop is the same) | slice-D with clock fix and top-I |
+| top DRC / LVS | pass | DRC open only on M4 width (tool item, 11,108 markers); LVS passes | top-J, flow of `273d8da`, repair of `bd9adb0` |
+| top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-J, flow of `273d8da`, repair of `bd9adb0` |
+| flat timing, func and shift, slow and fast | 0 ps | setup +2.5 ps; hold -2.0 ps at one port into slice 4 (fast), +9.5 ps across slice edges | top-J with slice-D, `make flat-timing` |
+| top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.25 mW | top-J, flow of `273d8da`, repair of `bd9adb0` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
