@@ -12,6 +12,9 @@
 # at pins without access points and ended with 655 markers. Routing the whole slice again instead gave 0
 # markers, but its new wires moved the patch's long nets so far that sign-off read -280 ps of setup where
 # this stage had repaired to +6.9 ps, and 4 resized cells of the signed-off slice had moved.
+# A third form routed only the changed nets incrementally and ended with 994 and then 836 markers that no
+# iteration moved. This form keeps the start's global route as guides and routes every net on them again
+# (runs/slice_eco.rst, fourth form): 0 markers, and setup at sign-off within 8 ps of the repair's -17.8 ps.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_TIMING_START)
@@ -73,6 +76,7 @@ proc revert_start_changes {} {
   upvar #0 start_cells start_cells before before block block
   set reverted 0
   set swapped 0
+  set grown 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_cells $name] || ![dict exists $before $name]} {
@@ -83,14 +87,43 @@ proc revert_start_changes {} {
     if {$old eq $new} {
       continue
     }
-    if {[regexp {^(SDF|DFF)} [$old getName]] || ![same_pins $old $new]} {
+    if {[regexp {^(SDF|DFF)} [$old getName]]} {
       $inst swapMaster $old
       incr reverted
-    } else {
+    } elseif {[same_pins $old $new]} {
       incr swapped
+    } elseif {[fits_in_place $inst]} {
+      set ::resized_in_place($name) 1
+      incr grown
+    } else {
+      $inst swapMaster $old
+      incr reverted
     }
   }
-  puts "slice_timing: $reverted changes to cells of the signed-off slice taken back, $swapped threshold swaps kept"
+  puts "slice_timing: $reverted changes to cells of the signed-off slice taken back, $swapped threshold swaps\
+    and $grown resizes in place kept"
+}
+
+# A resized cell of the signed-off slice may stay where its new outline, at the same origin, lies inside the
+# core and overlaps no other cell (the fillers are out): it does not move, and only its nets are routed again.
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] ||
+      [$box yMax] > [$core yMax]} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] && [$obox yMin] < [$box yMax] &&
+        [$obox yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 repair_design -slew_margin 10 -verbose
@@ -113,17 +146,20 @@ repair_timing -hold -hold_margin 2
 revert_start_changes
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
 # Only cells that are not the signed-off slice's move and have their nets routed again.
 set changed {}
+set in_place {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name] &&
       (![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName])} {
     set ::movable($name) 1
     lappend changed $inst
+  } elseif {[info exists ::resized_in_place($name)] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend in_place $inst
   }
 }
+puts "slice_timing: [llength $in_place] cells of the signed-off slice resized in place"
 legalize
 check_placement
 set moved 0
@@ -137,7 +173,7 @@ puts "slice_timing: [llength $changed] cells added or resized, $moved cells of t
 
 # Routing of the nets of new and resized cells
 set touched {}
-foreach inst $changed {
+foreach inst [concat $changed $in_place] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
@@ -152,10 +188,27 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-puts "slice_timing: [llength $touched] nets routed again"
+puts "slice_timing: [llength $touched] nets of new and changed cells given new guides"
 
-# The router can stop on a pin that has lost its access point (DRT-1231): the nets of the cells within
-# 2 um of it are then routed again as well.
+# Every signal net is then routed again by the detailed router on its guides: those of the start for the
+# nets that did not change, new ones for the rest. Three incremental routes of only the changed nets (with
+# the wires of the nets that lost their pin access destroyed on the way) ended with 994, 994 and 836 markers
+# that no later iteration moved: shorts and end-of-line spacing between old wires and the new cells' pins.
+# Keeping the guides keeps each old net's course, and so its parasitics, unlike the new global route of the
+# second form.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "slice_timing: wires of all $destroyed routed signal nets destroyed, their guides kept"
+
+# The router can stop on a pin that has lost its access point (DRT-1231), on a net that the repair did not
+# touch. That net's wires are then destroyed too, and the route run again. (An earlier form destroyed the
+# nets of every cell within 2 um of the pin, about 180 nets each time, and the route then no longer
+# converged: 522, 1,118 and 752 markers at the top, 994 at the slice.)
 for {set attempt 1} {true} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/slice_timing_route_drc.rpt -verbose 1} message]} {
     break
@@ -168,39 +221,31 @@ for {set attempt 1} {true} {incr attempt} {
   if {$attempt >= 8 || [llength $found] == 0} {
     error "slice_timing: detailed route failed: $message"
   }
-  regexp {^(.*)/([^/]+)$} [lindex $found end] -> inst_name term_name
+  set pin_name [lindex $found end]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  set box [$inst getBBox]
-  set margin [ord::microns_to_dbu 2.0]
-  set cleared 0
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
+  if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
+    error "slice_timing: no net on $pin_name, which has no access point"
   }
-  puts "slice_timing: no access point at [lindex $found end], $cleared nets around it routed again"
+  set net [[$inst findITerm $term_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "slice_timing: no access point at $pin_name, its net [$net getName] routed again"
 }
-# The route must be clean: a marker left by detailed routing stops the stage.
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/slice_timing_route_drc.rpt -verbose 1
+}
+# The route must be clean: a marker left by detailed routing stops the stage (its database is kept apart).
 set report [open $::env(REPORTS_DIR)/slice_timing_route_drc.rpt]
 set markers [regexp -all {violation type:} [read $report]]
 close $report
 if {$markers > 0} {
+  write_db $::env(RESULTS_DIR)/slice_timing_markers.odb
   error "slice_timing: detailed routing left $markers markers"
 }
 filler_placement [lsearch -all -inline -regexp $::env(FILL_CELLS) {^[A-Za-z]\w*$}]

@@ -132,6 +132,48 @@ the change took 108 ps against the 60 ps kept for it. It was not measured
 on the later forms: the worst paths of the second form's sign-off were in
 the register block.
 
+Fourth form: the repair stage routed on the start's guides
+-----------------------------------------------------------
+
+``make eco-slice-timing`` with ``eco/slice_timing.tcl`` of this commit, on
+the layout stage's routed ECO, against sign-off's extraction of it. The
+repair is the third form's (37 cells added or resized, 11 threshold swaps;
+a resize of a signed-off cell now stands where its new outline fits in
+place, which one did); it ends at -17.8 ps before routing, on
+``registers.config_gate.gate/ENA``, where the clock gate is clocked 200 ps
+before the bank registers that feed its enable through the patch.
+
+Routing. A first run of the incremental route with only the failing pin's
+net rerouted on each pin without access point (as sign-off's notes on ECOs
+advise) met the same two pins (``registers.counter_value[4][30]/SI``,
+``scanner.g_walker[2].scaled_last/SE``) and ended at 836 markers that no
+iteration from the 30th to the 64th moved: shorts and end-of-line spacing
+between old wires and the new cells' pins (``build/eco_slice_timing_v4_stage.log``).
+The stage now destroys every signal wire after the incremental global route
+and routes all nets on their guides (the start's for unchanged nets): 20,565,
+3,586, 3,045, 187, 10, 5, 5 and 0 markers, no pin without access point, no
+antenna violation, about 30 minutes on 6 threads.
+
+Sign-off of that database (``make signoff-slice-eco``, ``build/ltm_slice_eco/signoff``):
+
+- pass: bench, coverage, mutants, gate-level simulation, equivalence with
+  the patched RTL, DRC, LVS, IR drop, clocks, routing, power (98.1 mW), and
+  frozen placement (no cell of the signed-off slice moved; the pending row
+  of the second form is removed);
+- hold: met, +2.4 ps (the pending row is removed);
+- setup: -25.9 ps on one endpoint, ``g_bank[3].histogram_bank.write_valid``
+  to ``registers.config_gate.gate/ENA`` (-279.9 ps on 105 endpoints in the
+  second form);
+- slew: 33 pins over 0.32 ns at the slow corner, worst 0.645 ns at
+  ``overflow_cell_390/A`` (196 pins in the second form);
+- goals: 3.0357% of instances changed against the 3% goal (1,538 added,
+  7 removed, 16 resized, 0 moved, of 51,454).
+
+``make eco-slice-report``: the bank loop's worst slack at the slow corner
+went from +91.8 ps (signed-off slice, sign-off's SPEF) to +2.9 ps
+(``g_bank[1].histogram_bank.loop_value[13]``, sign-off's SPEF of the ECO),
+so the change took 88.9 ps against the 60 ps kept for it.
+
 State
 -----
 

@@ -38,11 +38,12 @@ cause.
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off slice
 (`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist with 1,440 cells from a synthesis of
-the patched RTL, places and routes them and repairs timing. Its best sign-off (`signoff/ltm_slice_eco.toml`)
-passes bench, coverage, mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop and
-the 3% goal (2.993%), and fails setup (-279.9 ps), hold (-6.5 ps), slew and the frozen placement, so the
-slice's ECO is not closed. The top's ECO on the changed slice (`make top-overflow-eco`), its sign-off, flat
-timing across the changed slices, the hand-off of the ECO and release 1.0 have not been run. The ECO's netlist
+the patched RTL, places and routes them, repairs timing against sign-off's extraction and routes every net again
+on the start's guides. Its best sign-off (`signoff/ltm_slice_eco.toml`, fourth form) passes bench, coverage,
+mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop, hold (+2.4 ps) and the
+frozen placement, and fails setup by 25.9 ps on one clock gate's enable, slew on 33 pins, and the 3% goal
+(3.036%): the patch is too large to leave room for the buffers that its long nets need, so the slice's ECO is
+not closed. The bank loop's slack went from +91.8 to +2.9 ps (88.9 ps taken against the 60 ps kept). The ECO's netlist
 patch calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
