@@ -174,26 +174,38 @@ went from +91.8 ps (signed-off slice, sign-off's SPEF) to +2.9 ps
 (``g_bank[1].histogram_bank.loop_value[13]``, sign-off's SPEF of the ECO),
 so the change took 88.9 ps against the 60 ps kept for it.
 
+A second pass that adds no cell (tried and removed). Since the fourth form
+is 18 instances over the 3% goal, a pass of the same stage on its result
+(with sign-off's extraction of it) was tried that only enlarged the drive of
+patch cells on nets over the slew limit and repaired setup by sizing, every
+change to a signed-off cell taken back: it enlarged 8 patch drivers in four
+rounds and left the slew report unchanged at its worst (0.792 ns at
+``overflow_cell_390/A`` on the stage's own reading), since the long nets are
+driven by signed-off cells; its setup repair reached +8.3 ps only by
+resizing four signed-off cells, all taken back, so setup stayed at -25.9 ps.
+It was stopped in its routing and is not part of the flow
+(``build/eco_slice_sizing_v6_stage.log``).
+
 State
 -----
 
 The overflow ECO of the slice is not closed. The sign-off figures of the
-second form above are the best that were measured; its database was
-replaced by the third form's start, and ``make slice-overflow-eco`` builds
-it again from committed files. What blocks closure:
+fourth form above are the best that were measured, and ``make
+slice-overflow-eco`` builds that form from committed files. What blocks closure:
 
+- the patch is 1,440 cells, 2.8% of the signed-off slice's 51,454
+  instances, so the repair has about 100 cells of room under the 3% goal,
+  and the fourth form used 18 more than that;
 - the patch's cells sit at the median of the pins that they join, which for
-  the register read-back and the halving selects lies across the slice,
-  and the layout stage repaired them before their nets had parasitics, so
-  the routed patch carries long nets behind weak cells (the worst path
-  goes through an ``INVx4`` of the signed-off slice that drives 42 loads);
-- a routing of the whole slice moves those nets by tens of picoseconds, and
-  an incremental one stops at two pins near the patch that lose their
-  access points.
+  the register read-back and the halving selects lies across the slice, so
+  signed-off drivers now carry long nets to them (the 33 slew pins), and
+  buffering those nets costs cells that the goal does not leave;
+- the remaining setup path ends on a clock gate's enable, clocked 200 ps
+  before the bank registers that start it, through signed-off cells that
+  cannot grow in place.
 
-A next attempt should place the patch's cells by timing (estimated
-parasitics on every net, then repair) before the first routing, and clear
-the two pins' neighbourhood before the incremental route. The ECO's
-instance share was 2.993% of the signed-off slice's 51,454 instances in
-the second form, against the 3% goal, so it has almost no room for more
-cells.
+A next attempt needs a smaller patch than the 1,440 cells that the
+synthesis of the patched RTL gives (which parts of it could be shared or
+left to the signed-off logic was not studied here), with its cells placed
+by timing before the first routing, so that the repair's buffers fit
+under the goal.
