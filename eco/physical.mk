@@ -120,6 +120,8 @@ eco-slice-report:
 # The top: the ECO slice's views, each Liberty corner in a session of its own, then the signed-off top timed
 # and repaired only where the new views need it, and its GDS merged with the ECO slice's
 ECO_TOP_START ?= $(TOP_FINAL)/6_final.odb
+# Sign-off's extraction of the signed-off top, one file a corner ({corner} becomes SS or FF)
+ECO_TOP_SPEF ?= $(BUILD)/signoff/ltm_top/parasitics/{corner}.spef
 ECO_TOP_DIR = $(BUILD)/ltm_top_eco
 ECO_TOP_VIEWS = $(ECO_TOP_DIR)/views
 ECO_TOP_RESULTS = $(ECO_TOP_DIR)/results/asap7/ltm_top/overflow
@@ -141,7 +143,9 @@ eco-slice-views:
 top-overflow-eco: eco-slice-views
 	test -f $(ECO_TOP_START)
 	rm -f $(ECO_TOP_RESULTS)/6_*
+	test -f $(subst {corner},SS,$(ECO_TOP_SPEF)) -a -f $(subst {corner},FF,$(ECO_TOP_SPEF))
 	ECO_TOP_START=$(abspath $(ECO_TOP_START)) ECO_TOP_SLICE_LEF=$(abspath $(ECO_TOP_VIEWS)/ltm_slice.lef) \
+	  ECO_TOP_SPEF=$(abspath $(ECO_TOP_SPEF)) \
 	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(ECO_TOP_ORFS) run RUN_LOG_NAME_STEM=top_eco RUN_SCRIPT=$(abspath eco/top_eco.tcl)
 	$(ECO_TOP_ORFS) do-6_report do-gds

@@ -22,7 +22,21 @@ if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> width height] ||
   error "top_eco: the changed slice's outline differs from the top's slice"
 }
 set lef_pins 0
-foreach {match pin body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $lef] {
+# Each pin's text, found by plain string search: a regular expression with a back reference over the whole
+# LEF did not finish in 25 minutes.
+set pin_texts {}
+set at 0
+while {[set start [string first "\n  PIN " $lef $at]] >= 0} {
+  set name_end [string first "\n" $lef [expr {$start + 7}]]
+  set pin [string trim [string range $lef [expr {$start + 7}] $name_end]]
+  set end [string first "\n  END $pin\n" $lef $name_end]
+  if {$end < 0} {
+    error "top_eco: no end of pin $pin in the changed slice's LEF"
+  }
+  lappend pin_texts $pin [string range $lef $name_end $end]
+  set at $end
+}
+foreach {pin body} $pin_texts {
   incr lef_pins
   set mterm [$master findMTerm [string map {\\ {}} $pin]]
   if {$mterm eq "NULL"} {
@@ -49,10 +63,15 @@ if {$lef_pins != [llength [$master getMTerms]]} {
 puts "top_eco: the changed slice keeps its outline and $lef_pins pins"
 
 # Extraction of the signed-off top, then its constraints, whose port delays count from the mean clock arrival
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The top's own wires do not change, so sign-off's extraction of the signed-off top serves, one SPEF a corner.
+# (The first runs extracted here with OpenRCX and read the slices' clock pins at 152 ps at the slow corner,
+# where sign-off reads 405 ps, so that hold at the slice pins read -84.8 ps where sign-off read +9.5.)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [string map [list {{corner}} [dict get {slow SS fast FF} $corner]] $::env(ECO_TOP_SPEF)]
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Paths into and out of the slices, where the changed views can move the top's timing
 set slice_pins [get_pins -of_objects [get_cells * -filter "ref_name == ltm_slice"]]
@@ -94,6 +113,7 @@ if {$boundary < 0} {
   route_again $::env(REPORTS_DIR)/eco_route_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   boundary_slack $slice_pins
 } else {
