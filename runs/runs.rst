@@ -171,3 +171,23 @@ file.
      - 0 after routing (no wire changed)
      - 3,695.9
      - `top_third_run.rst`, `flat_timing.rst`
+   * - slice-ECO, fourth form
+     - slice, overflow ECO timing stage of ``d22c02e``
+     - repair against sign-off's SPEF, every net routed again on the start's guides; full ECO sign-off (FAIL: setup -25.9, slew 33 pins, 3.036% changed)
+     - -25.9 (sign-off)
+     - -25.9
+     - +2.4 fast (sign-off)
+     - 0
+     - 0 after routing
+     - ..
+     - `slice_eco.rst`
+   * - top-ECO
+     - top, top-J with the slice ECO's fourth form
+     - top left unchanged (slice paths meet on the new views); full ECO sign-off (FAIL: levels, M4 width tool item, frozen and goal not run by the tool); flat timing -25.9 setup, -13.0 hold
+     - +3.3 (sign-off)
+     - 0
+     - +0.3 fast (sign-off)
+     - 0
+     - 0 (unchanged)
+     - 3,695.9
+     - `top_eco.rst`

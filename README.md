@@ -43,7 +43,13 @@ on the start's guides. Its best sign-off (`signoff/ltm_slice_eco.toml`, fourth f
 mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop, hold (+2.4 ps) and the
 frozen placement, and fails setup by 25.9 ps on one clock gate's enable, slew on 33 pins, and the 3% goal
 (3.036%): the patch is too large to leave room for the buffers that its long nets need, so the slice's ECO is
-not closed. The bank loop's slack went from +91.8 to +2.9 ps (88.9 ps taken against the 60 ps kept). The ECO's netlist
+not closed. The bank loop's slack went from +91.8 to +2.9 ps (88.9 ps taken against the 60 ps kept). The top's ECO
+(`make top-overflow-eco`, record `runs/top_eco.rst`) ran on that best slice ECO and run top-J: the slices' paths
+meet on the changed views, so the top is left unchanged. Its sign-off (`signoff/ltm_top_eco.toml`) passes 26
+groups, timing among them, and fails on the changed slice (levels), the M4 width tool item, and the frozen
+check and 3% goal, which sign-off does not run on an unchanged top. Flat timing across the eight changed slices
+(`make flat-timing-eco`) misses setup by 25.9 ps (the slice's own) and hold by 13.0 ps at a port. The hand-off
+of the ECO and release 1.0 have not been run. The ECO's netlist
 patch calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
@@ -65,6 +71,8 @@ all three corners.
 | slice bank loop at the slow corner | 60 ps kept for the ECO | +91.8 ps (sign-off's extraction) | slice-D, `80d39cc` |
 | slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with clock fix, `c704376` |
 | slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with clock fix, `c704376` |
+| slice bank loop after the overflow ECO | 0 ps (60 ps were kept) | +2.9 ps | slice ECO fourth form, `d22c02e` |
+| slice ECO sign-off | SIGNOFF PASS, 3% of instances | setup -25.9 ps on one endpoint, slew 33 pins, 3.036% changed; hold, frozen, DRC, LVS, IR pass | slice ECO fourth form, `d22c02e` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
