@@ -106,7 +106,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make slice-clock-fix` | the clock pin repair on the routed slice, whose result is the slice's final database |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
-| `make top-timing-fix` | timing repair on the routed top against sign-off's extraction, threshold swaps that change no wire first; its result is the top's final database |
+| `make top-timing-fix` | timing repair on the routed top against sign-off's extraction: threshold swaps that change no wire first (setup, slew, and hold by faster leaf buffers), then, only if sign-off's slack or electrical group fails on their result, a repair that places and routes cells; its result is the top's final database |
 | `make slice-insertion`, `make top-insertion` | clock arrival at every register of a final database, by part, at the slow and fast corners |
 | `make top-bands`, `make top-bands-fault` | holds the routed top and its LEF to the open M6 bands, and its fault case |
 | `make eco-sources` | the overflow ECO's patched copy of the RTL, benches, model and cases in `build/eco/src` |
