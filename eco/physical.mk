@@ -40,6 +40,11 @@ eco-slice-synth: eco-sources
 	$(ECO_SYNTH_ORFS) FLOW_VARIANT=overflow_logic SYNTH_SCRIPT=$(abspath eco/logic_synth.tcl) \
 	  do-yosys-canonicalize do-yosys
 
+# The patch's logic is mapped for the fewest cells (ABC's area-oriented mapping with structural choices): with
+# the flow's delay script the fifth form's patch took 1,121 cells, with this one 897 (868 logic cells and 29
+# registers; runs/slice_eco.rst). Its paths start at registers, and the timing stage repairs them.
+ECO_PATCH_ABC_SCRIPT = eco/patch_abc.script
+
 # Sign-off's parasitics are copied first, since the next sign-off run of the slice empties their folder.
 eco-slice-patch: eco-slice-synth
 	test -f $(ECO_SLICE_START) -a -f $(ECO_SLICE_PARASITICS)/SS.spef -a -f $(ECO_SLICE_PARASITICS)/FF.spef
@@ -50,6 +55,7 @@ eco-slice-patch: eco-slice-synth
 	  ECO_SYNTH_NETLIST=$(abspath $(ECO_SYNTH_RESULTS)/overflow_logic/1_2_yosys.v) \
 	  ECO_SYNTH_LOG=$(abspath $(ECO_SYNTH_DIR)/logs/asap7/ltm_slice/overflow/1_2_yosys.log) \
 	  ECO_PATCH=$(abspath $(ECO_SLICE_INPUTS)/overflow.patch) ECO_IGNORE_PORTS='scan_out*' \
+	  ECO_PATCH_ABC_SCRIPT=$(abspath $(ECO_PATCH_ABC_SCRIPT)) \
 	  $(call ECO_SLICE_RUN,netlist_patch,eco/netlist_patch.py)
 
 eco-slice-layout: eco-slice-patch

@@ -81,7 +81,7 @@
    logic [1:0]  macro_wen;
    logic [6:0]  macro_waddr [2];
    logic [63:0] macro_wdata [2];
-@@ -276,19 +279,36 @@
+@@ -276,19 +279,42 @@
                   | ({60{select_next[2]}} & loop_value[59:0])
                   | ({60{select_next[3]}} & write_value[59:0])
                   | ({60{select_next[4]}} & history1_value[59:0]);
@@ -101,27 +101,33 @@
    assign loop_decayed = decay(loop_source, fetch_lag);
 +
 +  // Only a word without lag can hold 32,767, and its source is then its decayed word. The overflow test
-+  // and the halved counters are therefore taken from the source beside the shifter, so the loop gains
-+  // only the final select.
++  // is taken from the two registers that the source selects, beside the shifter. A counter that halves
++  // without an increment of its own equals its decayed word, so its halved value is the saturating increment
++  // of the design before this change (which then leaves it as it is) shifted right. The loop thereby keeps
++  // its increment and gains only the final select.
 +  for (genvar k = 0; k < 4; k++) begin : full
-+    assign loop_full[k] = &loop_source[15*k +: 15];
++    assign loop_full[k] = fetch_from_loop ? &loop_value[15*k +: 15] : &fetch_value[15*k +: 15];
 +  end
 +
 +  assign loop_halve = fetch_lag == 3'd0 && (fetch_increment & loop_full) != 4'd0;
 +  assign loop_next[63] = (fetch_from_loop ? loop_value[63] : fetch_halved) || loop_halve;
    assign loop_next[62:60] = bank_epoch;
  
++  // Without a halving, a counter that is incremented is below 32,767 (a word with lag is decayed, so below
++  // 16,384, and one without lag at 32,767 halves), so the saturating increment is the plain one here.
    for (genvar k = 0; k < 4; k++) begin : counter
      logic [14:0] count;
++    logic [14:0] kept;
 +    logic [14:0] halved;
      assign count = loop_decayed[15*k +: 15];
 -    assign loop_next[15*k +: 15] = (fetch_increment[k] && count != 15'h7fff) ? count + 15'd1 : count;
-+    assign halved = fetch_increment[k] ? 15'h4000 : {1'b0, loop_source[15*k+1 +: 14]};
-+    assign loop_next[15*k +: 15] = loop_halve ? halved : fetch_increment[k] ? count + 15'd1 : count;
++    assign kept = (fetch_increment[k] && count != 15'h7fff) ? count + 15'd1 : count;
++    assign halved = fetch_increment[k] ? 15'h4000 : {1'b0, kept[14:1]};
++    assign loop_next[15*k +: 15] = loop_halve ? halved : kept;
    end
  
    always_ff @(posedge bank_clk) begin
-@@ -367,7 +387,7 @@
+@@ -367,7 +393,7 @@
      second_data_walker <= second_read_walker;
      second_data_inflight <= second_read_inflight;
      second_data_word <= second_read_word;
@@ -130,7 +136,7 @@
    end
  
    always_ff @(posedge bank_clk) begin
-@@ -382,7 +402,7 @@
+@@ -382,7 +408,7 @@
      second_result_walker <= second_data_walker;
      second_result_writeback <= second_data_walker && !second_data_inflight && second_data_value[62:60] != bank_epoch;
      second_result_word <= second_data_word;
@@ -139,7 +145,7 @@
    end
  
    // Walker write-back, four edges after its read
-@@ -416,6 +436,7 @@
+@@ -416,6 +442,7 @@
    assign walk_rdata = second_result_value[59:0];
    assign hist_rvalid = (second_result_valid && !second_result_walker) || forced_result;
    assign hist_rdata = forced_result ? write_value[59:0] : second_result_value[59:0];
@@ -147,7 +153,7 @@
  
    // Macro ports. An update write and a write-back never meet on one macro, since the walker reads only the
    // macro that the update issue leaves idle. Both are idle during the clear, so the write data is then zero.
-@@ -427,7 +448,7 @@
+@@ -427,7 +454,7 @@
      assign writeback_take[m] = writeback_valid && macro_of(writeback_word) == m[0];
      assign macro_wen[m] = init_valid || write_take[m] || (writeback_take[m] && !writeback_cancel);
      assign macro_waddr[m] = init_valid ? init_addr : write_take[m] ? write_word[7:1] : writeback_word[7:1];

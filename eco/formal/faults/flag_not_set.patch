@@ -1,7 +1,7 @@
 Fault case: a halving does not set the halved flag
 --- a/rtl/ltm_bank.sv
 +++ b/rtl/ltm_bank.sv
-@@ -300,7 +300,7 @@
+@@ -302,7 +302,7 @@
    end
  
    assign loop_halve = fetch_lag == 3'd0 && (fetch_increment & loop_full) != 4'd0;
@@ -9,4 +9,4 @@ Fault case: a halving does not set the halved flag
 +  assign loop_next[63] = fetch_from_loop ? loop_value[63] : fetch_halved;
    assign loop_next[62:60] = bank_epoch;
  
-   for (genvar k = 0; k < 4; k++) begin : counter
+   // Without a halving, a counter that is incremented is below 32,767 (a word with lag is decayed, so below

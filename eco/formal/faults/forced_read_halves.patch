@@ -1,8 +1,8 @@
 Fault case: a forced register read is tested as an increment of counter 0, so it halves a word whose counter 0 is full
 --- a/rtl/ltm_bank.sv
 +++ b/rtl/ltm_bank.sv
-@@ -299,7 +299,7 @@
-     assign loop_full[k] = &loop_source[15*k +: 15];
+@@ -301,7 +301,7 @@
+     assign loop_full[k] = fetch_from_loop ? &loop_value[15*k +: 15] : &fetch_value[15*k +: 15];
    end
  
 -  assign loop_halve = fetch_lag == 3'd0 && (fetch_increment & loop_full) != 4'd0;

@@ -1,7 +1,7 @@
 Fault case: the second read path drops bit 63, so a walker write-back clears the flag
 --- a/rtl/ltm_bank.sv
 +++ b/rtl/ltm_bank.sv
-@@ -402,7 +402,7 @@
+@@ -408,7 +408,7 @@
      second_result_walker <= second_data_walker;
      second_result_writeback <= second_data_walker && !second_data_inflight && second_data_value[62:60] != bank_epoch;
      second_result_word <= second_data_word;
