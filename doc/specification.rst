@@ -191,10 +191,16 @@ behind, the decay would first make its counters 16,383, 600, 0 and 4, and
 an event in counter 0 would leave 16,384, 600, 0 and 4 without a halving.
 
 Only a word without lag can hold 32,767 after its decay, and for such a
-word the loop's source already is the decayed word. We therefore take the
-test (the selected counter's 15 bits all ones and a lag of zero) and the
-halved counters from the source, in parallel with the shifter, and the
-loop gains a 2:1 select ahead of the loop register. The flag travels with
+word the loop's source already is the decayed word. The test (the selected
+counter's 15 bits all ones and a lag of zero) is therefore taken from the
+two registers that the source selects, in parallel with the shifter. A
+counter that halves without an increment of its own equals its decayed
+value, which the signed-off design's saturating increment passes
+unchanged, so its halved value is that increment's result shifted right by
+one. The loop thereby keeps the signed-off shifter and incrementer and
+gains a 2:1 select ahead of the loop register. (Without a halving the
+saturating increment equals the plain one, since a counter of 32,767 that
+is incremented always halves.) The flag travels with
 the counters. The read data register takes it from the macro's word or the
 forwarded result, the loop register sets it on a halving, and the write,
 history, second read and write-back registers carry bit 63 unchanged. A
