@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/targets.mk
 include eco/eco.mk
 include eco/physical.mk
+include eco/handoff.mk
 
 # Benches under sign-off. The slice's outline is a goal, which its placement check measures.
 BENCH_CHECKS_slice = lock,design,bench,placement,goals
@@ -53,7 +54,7 @@ ci-slice-bench: slice-ci-place
 # Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
 # sign-off of each level, the project's own checks on the final databases, then the overflow ECO of both
 # levels with its sign-off and flat timing (eco/physical.mk)
-.PHONY: signoff signoff-slice signoff-top own-checks handoff
+.PHONY: signoff signoff-slice signoff-top own-checks
 
 signoff: signoff-top
 	$(MAKE) own-checks
@@ -70,19 +71,3 @@ signoff-top: signoff-slice
 own-checks:
 	$(MAKE) top-views
 	$(MAKE) scan-flush-slice scan-flush-top flat-timing top-bands reset-x targets
-
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-HANDOFF = $(BUILD)/handoff
-
-handoff: slice-clock-fix top-timing-fix slice-views top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ltm_slice $(HANDOFF)/ltm_top
-	cp $(addprefix $(SLICE_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_slice/
-	cp $(BUILD)/views/ltm_slice.lef $(BUILD)/views/ltm_slice_*.lib $(HANDOFF)/ltm_slice/
-	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/ltm_top/
-	cp $(TOP_VIEWS_OUT)/ltm_top.lef $(TOP_VIEWS_OUT)/ltm_top_*.lib $(HANDOFF)/ltm_top/
-	$(MAKE) scan-flush-top
-	cp $(BUILD)/scan_flush/top/summary.txt $(HANDOFF)/ltm_top/scan_chains.txt
-	# Flat timing goes with the hand-off whether it passes or not: its summary gives the verdict.
-	-$(MAKE) flat-timing
-	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/ltm_top/flat_timing.txt

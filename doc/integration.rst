@@ -8,12 +8,13 @@ The ports and registers are in *Saguaro-LTM interface*, the design in
 Placement and routing
 ---------------------
 
-``ltm_top`` is a hard block with its pins on three edges. The event lanes
+``ltm_top`` is a hard block with its pins on all four edges. The event lanes
 of pipes 0 to 3 enter on the south edge, each beside its slice, and those
 of pipes 4 to 7 on the north edge. The export stream, the register port,
 ``timestamp``, both clocks, both resets and ``scan_en`` are on the east
 edge, toward the CPU-port injector and the management block. Scan inputs
-and outputs of each slice sit beside its event pins.
+and outputs of each slice sit beside its event pins. The top's chains 65
+to 67 end on the east edge, and chain 64 on the west edge at the spine.
 
 Inside the block, signals use M1 to M7. The power grid is on M7, M8 and
 M9.
@@ -38,8 +39,9 @@ bands, two over each row of slices. Each slice keeps a third of its M6
 tracks free there, and the top keeps its own wires, vias, power grid and
 blockages out of the bands from the west edge of the block to the east
 edge, channels and head region included. The block's LEF (``make
-top-views``) blocks M6 everywhere else and leaves the bands open over its
-whole width, from x = 0 to 764.532 um. The table gives the bands as the
+top-views``, and ``make eco-top-views`` after the ECO) blocks M6
+everywhere else and leaves the bands open over its whole width, from x =
+0 to 764.532 um. The table gives the bands as the
 LEF does, in microns from the die's origin.
 
 .. list-table::
@@ -73,21 +75,150 @@ the bands that the slices' abstracts leave open, each band must be
 blocked for the top's router across the core, and the LEF's M6
 obstructions and pins must leave the bands open and cover the rest of the
 die. ``make top-bands-fault`` shows it failing on copies with one M6 wire
-and one LEF obstruction in a band. The last routed top fails the check,
-because the power grid's M6 via stacks in the head region stand in all
-four bands between x = 737.9 and 760.2 um, where the top's band blockages
-ended at the last column. The blockages now span the whole block, and the
-top has not been routed with them yet.
+and one LEF obstruction in a band. An earlier routed top failed the
+check, because the power grid's M6 via stacks in the head region stood in
+all four bands between x = 737.9 and 760.2 um, where the band blockages
+ended at the last column. The blockages now span the whole block. Run
+top-J, whose database the overflow ECO keeps as it is, passes the check
+with the LEF that ``make handoff`` writes. None of its 554,591 routing
+shapes is on M6 in a band, and the LEF leaves the four bands of the table
+open.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.125 GHz and ``reg_clk`` at 200 MHz, with no phase
-relation. Both resets are asynchronous and active low. Each must be held
-for at least four cycles of its own clock, with the clock running,
-because every flip-flop is reset synchronously behind a synchronizer.
-After ``rst_n`` rises, the slices clear their memories for 128 cycles
-and ignore events meanwhile; ``STATUS.init_busy`` of each slice shows it.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - 888 ps (1.125 GHz)
+     - 10 ns
+     - the slices, the stations, the packer and the core side of the register port
+   * - ``reg_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - the register port's handshake side and scan chain 67
+
+The two clocks have no phase relation, and the only crossings are in the
+register port. The block's clock trees start at the pins. In flat timing
+of the changed design (the ``make handoff`` run), ``clk`` reaches the
+top's registers 844.7 ps after its pin on average at the slow corner and
+558.9 ps at the fast corner, and ``reg_clk`` 136.9 and 83.4 ps. The
+Liberty views carry these delays in their arcs, with no source latency.
+
+Both resets are asynchronous and active low. ``rst_n`` resets the core
+and ``reg_rst_n`` the register domain, and a reset of one domain alone
+leaves the other running. Each must be held low for at least four
+``reg_clk`` periods (20 ns) with both clocks running, because every
+flip-flop is reset synchronously behind a synchronizer. The timing
+constraints bound each reset pin to 888 ps to its synchronizers' first
+stages and give it no hold check. After ``rst_n`` rises, the slices clear
+their memories for 128 cycles and ignore events meanwhile, and
+``STATUS.init_busy`` of each slice shows it. The interface document
+(*Saguaro-LTM interface*, Resets) gives the outcome at every port.
+
+Port budgets
+------------
+
+The block's constraints give every port a delay outside the block,
+counted from the mean clock arrival at the registers of the port's clock,
+so the tree's insertion delay cancels. Every port's minimum delay is 0 ps.
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+Setup uncertainty is 27 ps, hold uncertainty 8 ps, and cells and wires
+take a 5% derate each way.
+
+.. list-table:: ``ltm_top`` ports, maximum delay outside the block (ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``ev_valid``, ``ev_queue``, ``ev_class``, ``ev_port``, ``ev_sojourn`` (in)
+     - ``clk``
+     - 356
+     - 3,000
+   * - ``timestamp``, ``exp_tready`` (in)
+     - ``clk``
+     - 444
+     - 3,000
+   * - ``exp_tvalid``, ``exp_tdata``, ``exp_tkeep``, ``exp_tlast`` (out)
+     - ``clk``
+     - 489
+     - 3,000
+   * - ``scan_in[66:0]``, ``scan_out[66:0]``
+     - ``clk``
+     - 356
+     - 3,000
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
+     - ``reg_clk``
+     - 2,250
+     - 3,000
+   * - ``reg_ack``, ``reg_rdata``, ``reg_error`` (out)
+     - ``reg_clk``
+     - 2,250
+     - 3,000
+   * - ``scan_in[67]``, ``scan_out[67]``
+     - ``reg_clk``
+     - 2,250
+     - 3,000
+   * - ``rst_n``, ``reg_rst_n`` (in)
+     - none
+     - 888 to the first synchronizer stage
+     - 888 to the first synchronizer stage
+   * - ``scan_en`` (in)
+     - none
+     - held at 0
+     - held at 1
+
+The slices' own budgets stand inside the block, but they set what the top
+may spend on each path into and out of a slice. The slice's constraints
+give every functional port 450 ps outside the slice in both modes, from
+the mean clock arrival at the slice's registers. Of the 450 ps on the event
+lanes, 356 ps are the chip's and 94 ps the top's buffers and wire. The
+other functional ports run between the slice and a station register in
+the top, except ``slice_id``, which is static.
+
+.. list-table:: ``ltm_slice`` ports, maximum delay outside the slice (ps)
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``ev_valid``, ``ev_queue``, ``ev_class``, ``ev_port``, ``ev_sojourn`` (in)
+     - 450
+     - 450
+   * - ``timestamp``, ``decay_tick``, ``rst_n``, ``slice_id`` (in)
+     - 450
+     - 450
+   * - ``pc_ready`` (in)
+     - 450
+     - 450
+   * - ``pc_valid``, ``pc_data`` (out)
+     - 450
+     - 450
+   * - ``rb_valid``, ``rb_write``, ``rb_addr``, ``rb_wdata`` (in)
+     - 450
+     - 450
+   * - ``rb_rvalid``, ``rb_rdata``, ``rb_rerror`` (out)
+     - 450
+     - 450
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 450
+     - 4,000
+   * - ``scan_en`` (in)
+     - held at 0
+     - held at 1
+
+The slice's clock is 888 ps in ``func`` and 10 ns in ``shift``. Every
+port delay in the constraint files counts from ``at_mean_arrival``, a
+procedure of the sign-off command (``/opt/signoff/sdc.tcl``) that measures
+the mean clock arrival on the database that the constraints are read with.
+A tool without that file can't read the constraints as they are.
 
 Bring-up
 --------
@@ -114,7 +245,160 @@ Test
 ----
 
 Scan has eight chains per slice and four at the top, 68 in all, shifted at
-up to 100 MHz with ``scan_en`` high. The chains are built with the kit's
-SDFH flip-flops, which have only an inverting output, so each chain
-inverts an odd or even number of times as its length gives; the chain
-lengths and inversions are written with the hand-off views.
+up to 100 MHz with ``scan_en`` high. Chains ``8k`` to ``8k+7`` belong to
+slice ``k``, and ``scan_in[67]`` and ``scan_out[67]`` carry the register
+domain's chain, which shifts on ``reg_clk``. Every clock gate is open
+while ``scan_en`` is high. The chains are built with the kit's SDFH
+flip-flops, which have only an inverting output, so a chain of an odd
+number of flip-flops inverts its data and a chain of an even number does
+not.
+
+The table gives the chains of the changed design, from the scan shift
+check of the ``make handoff`` run (``make scan-flush-eco``), which shifted
+a pattern through all 68 chains of 56,921 flip-flops. Every slice has the
+same chains. Before the overflow ECO each slice chain held 817 or 818
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - part
+     - flip-flops
+     - polarity at ``scan_out``
+   * - ``8k``, ``8k+5``
+     - slice ``k``
+     - 819
+     - inverted
+   * - ``8k+1``, ``8k+2``, ``8k+4``
+     - slice ``k``
+     - 823
+     - inverted
+   * - ``8k+3``, ``8k+7``
+     - slice ``k``
+     - 820
+     - true
+   * - ``8k+6``
+     - slice ``k``
+     - 822
+     - true
+   * - 64
+     - west half of the spine
+     - 1,244
+     - true
+   * - 65
+     - east half of the spine
+     - 1,580
+     - true
+   * - 66
+     - head region, ``clk``
+     - 1,455
+     - inverted
+   * - 67
+     - head region, ``reg_clk``
+     - 90
+     - true
+
+Overflow ECO
+------------
+
+After sign-off the overflow rule of the bank loop was changed as an ECO on
+both levels. The signed-off release saturated every counter at 32,767 and
+always wrote bit 63 of a histogram word as 0. After the ECO, an event that
+finds its counter at 32,767 (after the word's decay) first halves all four
+counters of its word and is then counted, so its counter becomes 16,384.
+The same update sets bit 63 of the word, the halved flag. The flag is
+sticky, and only the memory clear after a core reset clears it. Software
+reads it in bit 31 of ``HIST_DATA0``, which read 0 before the ECO. The
+interface document (*Saguaro-LTM interface*, Overflow) gives the rule with
+examples, and the specification (*Saguaro-LTM specification*, Overflow)
+its implementation.
+
+Nothing else changes at the block's boundary. The port list, postcard
+format, latency, register map and constraints are the same. The slice
+keeps its outline, its macro placement and the shape of each of its 443
+pins, which the top's ECO checks against the slice in the top database.
+The slices' paths meet timing in the top on the changed views, so the top
+is left as it was (run top-J). The ECO adds 29 scan flip-flops to each
+slice, stitched into its eight chains (see `Test`_).
+
+.. list-table:: Hand-off views after the ECO
+   :header-rows: 1
+
+   * - view
+     - ``ltm_slice``
+     - ``ltm_top``
+   * - GDS
+     - changed
+     - changed, since it holds the slices' layout
+   * - LEF
+     - outline, pins and M6 bands unchanged
+     - unchanged
+   * - Liberty
+     - changed
+     - written again on the changed slice views, since the event lanes and scan paths run into the slices
+   * - netlist
+     - changed
+     - unchanged
+   * - SPEF
+     - changed
+     - extracted again from the same wires
+   * - SDC
+     - unchanged
+     - unchanged
+
+The changed design is not signed off. Sign-off of the slice ECO's fourth
+form misses setup by 25.9 ps at the slow corner on one clock gate enable,
+exceeds the slew limit on 33 pins, and changes 3.036% of the slice's
+instances, against the limit of 3%. Flat timing of the changed design in
+the ``make handoff`` run misses setup by 25.9 ps on that path in every
+slice, and hold at the fast corner by 13.0 ps from ``scan_in[39]`` into
+slice 4 and by 4.2 ps on the timestamp tap into slice 1. The top's own
+sign-off passes setup and hold on that form's views.
+
+Hand-off views
+--------------
+
+``make handoff`` packs the views of the changed slice and top into
+``build/handoff``. It builds no ECO database. Those come from ``make
+signoff``, and a missing one stops the target with the name of the make
+target that builds it. It writes the top's LEF and Liberty from the
+changed top database (``make eco-top-views``), runs flat timing and the
+scan shift check on the changed databases, and then copies the files.
+Flat timing is packed whatever its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ltm_slice/ltm_slice.gds``, ``ltm_top/ltm_top.gds``
+     - layout, the top's with the slices' layout merged in
+   * - ``ltm_slice/ltm_slice.lef``, ``ltm_top/ltm_top.lef``
+     - abstracts with the M6 bands open
+   * - ``ltm_slice_slow.lib``, ``ltm_slice_typical.lib``, ``ltm_slice_fast.lib`` and the same for ``ltm_top``
+     - timing views, one corner each, without driving cell, load or derate
+   * - ``ltm_slice/ltm_slice.v``, ``ltm_top/ltm_top.v``
+     - netlists, the top's with the slices as cells
+   * - ``ltm_slice_slow.spef``, ``ltm_slice_typical.spef``, ``ltm_slice_fast.spef`` and the same for ``ltm_top``
+     - sign-off's extraction of each level, by corner
+   * - ``ltm_slice_func.sdc``, ``ltm_slice_shift.sdc``, ``ltm_top_func.sdc``, ``ltm_top_shift.sdc``, ``ltm_top_async.sdc``
+     - constraints by mode, the top's asynchronous file read with both modes
+   * - ``ltm_top/flat_timing.txt``
+     - flat timing of the eight slices and the top, both modes, slow and fast corners
+   * - ``ltm_top/scan_chains.txt``
+     - length and polarity of all 68 chains
+   * - ``README.txt``, ``MANIFEST.sha256``
+     - each file's source, the commit, the sign-off verdicts, and every file's SHA-256
+
+Sign-off extracts with the kit's one RC rule file, so the three SPEF files
+of a level hold the same extraction. The top's Liberty is timed on the
+flow's own extraction of the top, as ``make top-views`` does, and not on
+sign-off's.
+
+In the first run, on the slice ECO's fourth form and the top of run
+top-J, ``make handoff`` packed every file of the table and took 26
+minutes. Flat timing took 19 minutes of it, the scan shift check 6 and
+the top views, on 4 threads, 1. A run pointed at a top ECO folder that
+does not exist stopped before any work and named each missing file with
+the target that builds it.

@@ -152,7 +152,17 @@ read_db $database
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-read_spef [file rootname $database].spef
+# Sign-off's extraction of the corner where the caller names it (VIEW_SPEF, with {corner} for SS, TT or FF),
+# else the flow's extraction beside the database
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef [string map [list {{corner}} [dict get {slow SS typical TT fast FF} $corner]] $::env(VIEW_SPEF)]
+  if {![file exists $spef]} {
+    error "top_views: no SPEF $spef"
+  }
+  read_spef $spef
+} else {
+  read_spef [file rootname $database].spef
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib

@@ -116,7 +116,8 @@ the check that the committed test cases match their generator, and the slice cou
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
 | `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the project's own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make eco-top-views` | the changed top's LEF and Liberty (slow, typical, fast), with the changed slice's views |
+| `make handoff` | the hand-off views of the changed slice and top in `build/handoff`: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode, flat timing and scan chains, with each file's source and SHA-256. It rebuilds no ECO database and stops if one from `make signoff` is missing |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a final netlist |
 | `make flat-timing` | times both levels flat, the slice's parasitics read once for each instance |
 | `make targets`, `make targets-faults` | the project's checks of targets that sign-off does not measure, and their fault cases |
