@@ -69,6 +69,8 @@ eco-slice-layout: eco-slice-patch
 # Timing repair of the routed ECO against sign-off's extraction of it, at both corners. It starts from the
 # routed variant and writes its own, so that it can be run again alone.
 ECO_TIMING_MARGIN ?= 5
+# Hold at the slice's inputs beyond its budget, for flat timing (eco/slice_timing.tcl)
+ECO_INPUT_HOLD_MARGIN ?= 30
 ECO_ROUTED_PARASITICS = $(ECO_SLICE_DIR)/routed_parasitics
 
 eco-slice-timing:
@@ -84,7 +86,7 @@ eco-slice-timing:
 	ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
 	ECO_TIMING_START=$(abspath $(ECO_SLICE_ROUTED)/6_final.odb) \
 	  ECO_TIMING_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/{corner}.spef \
-	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_SDC=$(abspath eco/flow.sdc) \
+	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_INPUT_HOLD_MARGIN=$(ECO_INPUT_HOLD_MARGIN) ECO_SDC=$(abspath eco/flow.sdc) \
 	  $(call ECO_FIX_RUN,slice_timing,eco/slice_timing.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
 	$(ECO_FIX_ORFS) do-6_report do-gds
 

@@ -126,14 +126,37 @@ puts "slice_eco: [llength $new_insts] cells added ([llength $new_flops] register
 
 # Placement beside the cells that each new cell joins: the median of the pins on its nets, in passes so
 # that cells joined only to other new cells follow them. Nets of many pins (clocks, scan enable) count only
-# for a cell that has no other.
+# for a cell that has no other. A new cell that an input joins to a signal net of the signed-off slice with
+# more pins than that goes beside the net's driver instead: the fifth form's first layout put the selects of
+# the halved flag's read-back among the banks, and the long wire that the register block's address net
+# (28 loads) then carried cost the hist_data registers 242 ps of setup (runs/slice_eco.rst).
 foreach inst $new_insts {
-  set is_new([$inst getName]) 1
+  set ::is_new([$inst getName]) 1
+}
+proc heavy_driver {inst limit} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] <= $limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![info exists ::is_new([[$driver getInst] getName])]} {
+      return $driver
+    }
+  }
+  return ""
 }
 for {set pass 0} {$pass < 5} {incr pass} {
   set limit [expr {$pass < 4 ? 24 : 1000000}]
   foreach inst $new_insts {
     if {$pass == 4 && [info exists placed([$inst getName])]} {
+      continue
+    }
+    set driver [heavy_driver $inst 24]
+    if {$driver ne ""} {
+      set box [$driver getBBox]
+      set placed([$inst getName]) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       continue
     }
     set xs {}
@@ -148,7 +171,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
         if {$neighbour eq $inst} {
           continue
         }
-        if {[info exists is_new([$neighbour getName])]} {
+        if {[info exists ::is_new([$neighbour getName])]} {
           if {![info exists placed([$neighbour getName])]} {
             continue
           }

@@ -142,6 +142,29 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+# Hold at the slice's inputs is repaired ECO_INPUT_HOLD_MARGIN beyond the budget: the slice's Liberty view,
+# on which the top is timed, holds the slice's own paths without the derates that flat timing puts on them,
+# and flat timing of the fourth form read port paths into slice 4 22 to 26 ps worse than the slice alone
+# did (scan_in[7]: +13.2 ps alone, -13.0 ps flat; runs/slice_eco.rst). Only the repair reads this tighter
+# minimum input delay; sign-off keeps the budget of the slice's constraints.
+if {$::env(ECO_INPUT_HOLD_MARGIN) > 0} {
+  set reference ""
+  foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
+    set reference $pin
+  }
+  if {$reference eq ""} {
+    error "slice_timing: no reference pin of the port budgets"
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay -clock clk -reference_pin $reference -min [expr {-$::env(ECO_INPUT_HOLD_MARGIN)}] $inputs
+  puts "slice_timing: hold at [llength $inputs] inputs repaired $::env(ECO_INPUT_HOLD_MARGIN) ps beyond the budget"
+  report_worst_slack -min -digits 1
+}
 repair_timing -hold -hold_margin 2
 revert_start_changes
 report_worst_slack -max -digits 1

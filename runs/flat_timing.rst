@@ -402,3 +402,35 @@ sign-off's notes on partitions warn (4 to 6 ps). It stays open in
 ``signoff/pending``; its fix is either more hold on the slice's event
 inputs in the slice's budget or a hold buffer at the top's port, which
 needs the routed repair that has not converged at the top.
+
+Why the views read port hold into a slice better than flat timing
+----------------------------------------------------------------
+
+Read on the fourth form of the overflow ECO, the worst port path into slice
+4 (``scan_in[39]`` to ``scanner.g_walker[3].threshold[2][16]/SI``) has
++11.0 ps of hold in the top's sign-off setting on the slice's fast view and
+-13.0 ps flat (``build/flat_timing_eco``): the same top clock and data
+arrivals, but a hold requirement at the slice's pin of 124.8 ps in the view
+against 147.3 ps flat (220.9 ps of slice clock insertion to the register,
+6.2 ps of hold time, 79.8 ps of slice data path). The view is written from
+an SDC without derates, while flat timing puts the constraints' 1.05 late
+derate on the slice's clock path and 0.95 early derate on its data path;
+that accounts for about 15 of the 22.5 ps. ``ev_port[110]`` into slice 4
+reads +15.2 ps on the view and -6.8 ps flat (22.0 ps apart).
+
+Threshold swaps at the top with a slice input margin (tried, not kept)
+---------------------------------------------------------------------
+
+A variant of the top's threshold-swap stage added 25 ps to the hold
+uncertainty of the checks at the slices' clock pins and let the hold pass
+take up to ten clock buffers above a slice (and keep hold buffers out of
+the setup swaps). On run top-J's routed database (in ``build/ltm_top_K``)
+it cleared the slices' inputs but left hold -6.8 ps at the top's own
+``timestamp`` ports and setup -1.5 ps at a station, with 15 swaps taken back
+for setup: the clock buffers above slice 4 also clock stations and the time
+distribution. On the ECO's top it stopped at -4.1 ps (with the margin).
+The scripts were returned to their form of run top-J, which stays the top
+of record, and the pre-ECO port hold miss (-2.0 ps) stays open. The
+overflow ECO instead repairs hold at the slice's inputs 30 ps beyond the
+slice's budget (runs/slice_eco.rst, fifth form), which serves every
+instance.

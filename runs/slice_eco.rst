@@ -209,3 +209,59 @@ synthesis of the patched RTL gives (which parts of it could be shared or
 left to the signed-off logic was not studied here), with its cells placed
 by timing before the first routing, so that the repair's buffers fit
 under the goal.
+
+Fifth form: a smaller patch
+---------------------------
+
+Three causes of the fourth form's misses were read off its sign-off
+reports and the patch:
+
+- 28 of the 33 slew pins were on one net, ``net8``: a tie cell of the
+  signed-off slice (``g_bank[0].histogram_bank.macro0.regfile_9``, which
+  held a macro's spare bit low) that the patch had found equal to its own
+  constant nets and so wired to 40 patch cells across 159 um of the slice.
+  ``eco/netlist_patch.py`` now gives a net that equals a constant to the
+  mapping as that constant, which folds it into its loads; the tie cell is
+  then dead and removed with the other seven.
+- The halving rebuilt the loop's source (a 2:1 select of ``loop_value`` and
+  ``fetch_value``, 60 bits a bank) in the patch, since the signed-off
+  netlist merges that select into its shifter and has no net for it. The
+  RTL patch now takes the overflow test from the two registers that the
+  source selects, and a counter's halved value from the signed-off
+  saturating increment shifted right by one: a counter that halves without
+  its own increment equals its decayed value, which that increment passes
+  unchanged, and without a halving the saturating increment equals the
+  plain one (specification, Overflow). The function is the same:
+  ``make formal-overflow`` proves the rule on the changed RTL, and all
+  eight fault cases of ``make formal-overflow-faults``, rewritten for the
+  changed lines, fail it (``build/formal_overflow_faults_v5.log``). The
+  patch's selects then take the signed-off loop's next-value nets as the
+  halving's inputs.
+- The patch was mapped by the synthesis run's delay script, which copies
+  parts of the select into each bit (three cells a bit). It is now mapped by
+  ``eco/patch_abc.script``, ABC's area-oriented mapping with structural
+  choices.
+
+Patch (``make eco-slice-patch``): the same 307 changed endpoints and 29 new
+registers; 1,440 cells with the tie fix alone, 1,121 with the changed RTL
+and the delay script, 897 with the area script (868 logic cells and 29
+registers), and 8 cells removed (the eight tie cells of the macros' spare
+bits). That is 1.76% of the signed-off slice's 51,454 instances before
+repair, against 2.80% for the fourth form.
+
+Layout, first try of the fifth form: ``make eco-slice-layout`` (49 minutes,
+12 routing threads, 0 markers). On sign-off's extraction of that routed
+database, setup read -241.8 ps at the slow corner
+(``registers.hist_addr[4]`` to ``registers.hist_data0[31]``) and every
+``hist_data`` register missed by 94 to 138 ps: the patch's read-back select
+of the halved flag had been placed among the banks at the median of its
+bank inputs, so the register block's address net (``_56941_``, an INVx4
+with 28 loads) and the register's own output carried a wire across the
+slice (447.9 ps of slew at ``hist_addr[4]``). The timing stage's repair
+reached -60.9 ps (RSZ-0075: no buffering of that driver) and was stopped in
+its routing. The layout stage now places a new cell that joins a signal
+net of the signed-off slice with more than 24 pins beside that net's
+driver. Judged at global route on the placed database
+(``estimate_parasitics -global_routing``, flow constraints): setup +49.2
+ps, one slew pin over the limit by 5 ps, hold -20.2 ps before the timing
+stage's hold repair.
