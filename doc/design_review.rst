@@ -289,3 +289,71 @@ overflow rule on the patched RTL, with its fault cases.
      - minor
      - Stated in the interface (Histograms and decay).
      - ``make formal``: bit 31 of the read comes from the same register as its counters; ``ltm_slice_tb +test=overflow``: an update that halves a word sampled 8 to 5 edges before the ``HIST_ADDR`` write that reads it, and 28 to 31 edges after the write while the read is forced through the loop. Each read must be one version of the word, flag and counters together, and both versions occur in each set. Fails when the forced read takes bit 31 from the history register.
+
+Review of the overflow ECO's loop form
+--------------------------------------
+
+The loop form of the overflow ECO changed (specification, Overflow): the
+test is taken from the two registers that the loop's source selects, and a
+counter's halved value from the signed-off saturating increment shifted
+right by one. A fresh review of that change against the requirements and
+the specification checked it case by case over the patched RTL, ran the
+overflow proof (``make formal-overflow``, rule and cover tasks) and a
+separate SAT comparison of the previous and the current loop form (a
+scratch script, not in the repository), which found ``loop_next[59:0]``
+and ``loop_halve`` equal for every input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - O16
+     - A hot word takes an update when its selected counter is at 32,767 with a lag of 0, its source being the loop register or the read data register (a word from the macro, the write or the history register).
+     - none
+     - Holds: the test ANDs the 15 bits of the register that the source select picks, which equals the test after the select; with a lag of 0 the decayed word is the source.
+     - ``make formal``: the loop's result equals the reference rule for any register state, and the covers of a halving from the loop register and from other sources are reached
+   * - O17
+     - The source counter holds 32,767 and the lag is 1 to 7, a tick at the fetch edge with the loop register as source included.
+     - none
+     - Holds: the lag-zero term blocks the test; after the decay the counter is at most 16,383, so the saturating increment acts as the plain one.
+     - ``make formal``: the rule assertion and the covers of a non-zero lag on a full counter and of a tick at the fetch edge with a full source
+   * - O18
+     - A word halves while other counters hold 32,767, 16,383 or 0, or a full counter sits in a word whose event goes to another counter.
+     - none
+     - Holds: without its own increment ``kept`` equals the decayed counter, so its halved value is ``floor(c/2)``; only the incremented counter is tested.
+     - ``make formal``: the rule for every source word and the one-hot-or-zero check of the increment
+   * - O19
+     - No halving, with the incremented counter at 32,766 or 16,383 after decay.
+     - none
+     - Holds: a decayed counter equals 32,767 only with a lag of 0, and the test then fires, so without a halving the saturating increment equals the plain one.
+     - ``make formal``: the rule assertion
+   * - O20
+     - A forced register read (no increment) of a word at 32,767 with a lag of 0.
+     - none
+     - Holds: the increment gates the test, so the result is the decayed word with its flag.
+     - ``make formal``: the rule with a zero increment, and the cover of a forced read of a full word
+   * - O21
+     - The halved flag (bit 63) and the epoch tag (bits 62:60) in a halving update.
+     - none
+     - Holds: the test and the halved value use only the four counter fields; bit 63 is the source's flag ORed with the halving.
+     - ``make formal``: the tag and the flag taken with the counters from every source register
+   * - O22
+     - The bank loop's timing against the previous form, in which the halved value came from the loop's source.
+     - minor
+     - The halved value now follows the shifter and the saturating increment, with one gate before the final select, so the loop's slack is measured again on this form against the 0 ps floor (specification, Bank loop).
+     - ``make eco-slice-report``: the bank loop line on the fifth form of the slice ECO (runs/slice_eco.rst)
+   * - O23
+     - The specification's text against the RTL of this form.
+     - minor
+     - Bank loop said that the ECO places its test and its halving beside the shifter, and Overflow that the loop gains a 2:1 select; both, and the patch's comment, now say that the halving follows the increment with one gate and a select.
+     - document change
+   * - O24
+     - No fault case of the overflow proof touched the halved value's line.
+     - minor
+     - Two fault cases added: the halved value not shifted, and the incremented counter halved like the others.
+     - ``make formal-overflow-faults``: both must fail the proof

@@ -157,8 +157,9 @@ overflow ECO, which the flow held by timing the loop register with 60 ps
 more setup uncertainty than sign-off uses. After the ECO the allowance may
 be spent, and the loop must keep a setup slack of at least 0 ps at the
 slow corner, like every other path at sign-off. The ECO places its test
-and its halving beside the shifter to spend as little of the allowance as
-it can. ``make slice-timing`` reports the loop's slack on its own line, and
+beside the shifter and takes its halving from the signed-off increment, so
+that the loop gains one gate and a select, to spend as little of the
+allowance as it can. ``make slice-timing`` reports the loop's slack on its own line, and
 it is compared on the signed-off database and on the ECO's database. Flat
 timing (``make flat-timing``) on the ECO's databases of both levels then
 times the loop in all eight slice instances.
@@ -198,7 +199,8 @@ counter that halves without an increment of its own equals its decayed
 value, which the signed-off design's saturating increment passes
 unchanged, so its halved value is that increment's result shifted right by
 one. The loop thereby keeps the signed-off shifter and incrementer and
-gains a 2:1 select ahead of the loop register. (Without a halving the
+gains, after the incrementer, the increment's choice between 16,384 and
+the shifted value and a 2:1 select ahead of the loop register. (Without a halving the
 saturating increment equals the plain one, since a counter of 32,767 that
 is incremented always halves.) The flag travels with
 the counters. The read data register takes it from the macro's word or the

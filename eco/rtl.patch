@@ -104,7 +104,7 @@
 +  // is taken from the two registers that the source selects, beside the shifter. A counter that halves
 +  // without an increment of its own equals its decayed word, so its halved value is the saturating increment
 +  // of the design before this change (which then leaves it as it is) shifted right. The loop thereby keeps
-+  // its increment and gains only the final select.
++  // its increment and gains, after it, one gate and the final select.
 +  for (genvar k = 0; k < 4; k++) begin : full
 +    assign loop_full[k] = fetch_from_loop ? &loop_value[15*k +: 15] : &fetch_value[15*k +: 15];
 +  end

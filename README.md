@@ -36,7 +36,7 @@ top's sign-off on the slice's view passes. Each open item stands in `signoff/pen
 cause.
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
-runs at both levels, a proof of the new rule with eight fault cases). Its physical ECO on the signed-off slice
+runs at both levels, a proof of the new rule with ten fault cases). Its physical ECO on the signed-off slice
 (`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist with 1,440 cells from a synthesis of
 the patched RTL, places and routes them, repairs timing against sign-off's extraction and routes every net again
 on the start's guides. Its best sign-off (`signoff/ltm_slice_eco.toml`, fourth form) passes bench, coverage,
