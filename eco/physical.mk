@@ -71,6 +71,8 @@ eco-slice-layout: eco-slice-patch
 ECO_TIMING_MARGIN ?= 5
 # Hold at the slice's inputs beyond its budget, for flat timing (eco/slice_timing.tcl)
 ECO_INPUT_HOLD_MARGIN ?= 30
+# Growth of a signed-off net's half-perimeter, in um, above which its new loads take a tap buffer
+ECO_TAP_GROWTH ?= 20
 ECO_ROUTED_PARASITICS = $(ECO_SLICE_DIR)/routed_parasitics
 
 eco-slice-timing:
@@ -86,7 +88,7 @@ eco-slice-timing:
 	ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
 	ECO_TIMING_START=$(abspath $(ECO_SLICE_ROUTED)/6_final.odb) \
 	  ECO_TIMING_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/{corner}.spef \
-	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_INPUT_HOLD_MARGIN=$(ECO_INPUT_HOLD_MARGIN) ECO_SDC=$(abspath eco/flow.sdc) \
+	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_INPUT_HOLD_MARGIN=$(ECO_INPUT_HOLD_MARGIN) ECO_TAP_GROWTH=$(ECO_TAP_GROWTH) ECO_SDC=$(abspath eco/flow.sdc) \
 	  $(call ECO_FIX_RUN,slice_timing,eco/slice_timing.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
 	$(ECO_FIX_ORFS) do-6_report do-gds
 
@@ -128,6 +130,8 @@ eco-slice-report:
 # The top: the ECO slice's views, each Liberty corner in a session of its own, then the signed-off top timed
 # and repaired only where the new views need it, and its GDS merged with the ECO slice's
 ECO_TOP_START ?= $(TOP_FINAL)/6_final.odb
+# Whether the top's ECO repairs and routes the top again where the slices' paths miss (eco/top_eco.tcl)
+ECO_TOP_REPAIR ?= 1
 # Sign-off's extraction of the signed-off top, one file a corner ({corner} becomes SS or FF)
 ECO_TOP_SPEF ?= $(BUILD)/signoff/ltm_top/parasitics/{corner}.spef
 ECO_TOP_DIR = $(BUILD)/ltm_top_eco
@@ -154,7 +158,7 @@ top-overflow-eco: eco-slice-views
 	test -f $(subst {corner},SS,$(ECO_TOP_SPEF)) -a -f $(subst {corner},FF,$(ECO_TOP_SPEF))
 	ECO_TOP_START=$(abspath $(ECO_TOP_START)) ECO_TOP_SLICE_LEF=$(abspath $(ECO_TOP_VIEWS)/ltm_slice.lef) \
 	  ECO_TOP_SPEF=$(abspath $(ECO_TOP_SPEF)) \
-	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_TOP_REPAIR=$(ECO_TOP_REPAIR) \
 	  $(ECO_TOP_ORFS) run RUN_LOG_NAME_STEM=top_eco RUN_SCRIPT=$(abspath eco/top_eco.tcl)
 	$(ECO_TOP_ORFS) do-6_report do-gds
 

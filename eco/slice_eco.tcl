@@ -159,8 +159,43 @@ for {set pass 0} {$pass < 5} {incr pass} {
       set placed([$inst getName]) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       continue
     }
+    # A cell on nets of the signed-off slice takes the median of those nets' signed-off drivers (and, on its
+    # output, of the signed-off cells that it drives), one point a net, so that the signed-off nets keep
+    # their length and only the patch's own nets, whose drivers the timing stage may size and buffer, run
+    # long. (Placed by every pin of its nets, the read-back select of the halved flag sat among the banks and
+    # gave the address register's output a wire of 65 to 77 um, and the loop's next-value nets grew by up to
+    # 34 um towards the loads of the increment selects.)
     set xs {}
     set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set points {}
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![info exists ::is_new([[$driver getInst] getName])]} {
+          lappend points $driver
+        }
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![info exists ::is_new([[$other getInst] getName])]} {
+            lappend points $other
+          }
+        }
+      }
+      foreach other $points {
+        set box [$other getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs]} {
+      set middle [expr {[llength $xs] / 2}]
+      set placed([$inst getName]) [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $limit} {
@@ -207,6 +242,50 @@ foreach inst $new_insts {
   set ::movable([$inst getName]) 1
 }
 legalize
+
+# The signed-off nets that the patch lengthens most: each net's half-perimeter with and without its new pins
+proc hpwl {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set growth {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [info exists ::is_new([[$driver getInst] getName])]} {
+    continue
+  }
+  set old {}
+  set new 0
+  foreach iterm [$net getITerms] {
+    if {[info exists ::is_new([[$iterm getInst] getName])]} {
+      incr new
+    } else {
+      lappend old $iterm
+    }
+  }
+  if {$new} {
+    lappend growth [list [expr {([hpwl [$net getITerms]] - [hpwl $old]) / 1000.0}] [$net getName] $new]
+  }
+}
+set growth [lsort -real -decreasing -index 0 $growth]
+puts "slice_eco: [llength $growth] signed-off nets gain new pins; the most lengthened (um of half-perimeter, new pins):"
+foreach item [lrange $growth 0 14] {
+  puts [format "slice_eco:   %7.1f  %s  %d" {*}$item]
+}
 
 # Distance between an instance and an iterm's pins
 proc distance {inst iterm} {

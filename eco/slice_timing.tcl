@@ -126,6 +126,74 @@ proc fits_in_place {inst} {
   return 1
 }
 
+# Tap buffers: a net of the signed-off slice that still has loads of the signed-off slice and that the new
+# cells lengthen by more than ECO_TAP_GROWTH um of half-perimeter keeps its own wire; a buffer beside its
+# driver takes the new loads, so that only the buffer's net runs long. (The fifth form's layouts put the
+# read-back select of the halved flag among the banks, which gave the address registers' outputs 78 and 90 um
+# more wire and the hist_data registers up to -354.6 ps of setup; the resizer's own buffering stopped at
+# those drivers with RSZ-0075.) A net whose signed-off loads the patch has all taken, such as a loop's old
+# next value, has no such load and is left to the repair.
+proc half_perimeter {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set taps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} {
+    continue
+  }
+  set kept_pins [list $driver]
+  set new_pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[dict exists $start_cells [[$iterm getInst] getName]]} {
+      lappend kept_pins $iterm
+    } else {
+      lappend new_pins $iterm
+    }
+  }
+  if {[llength $kept_pins] < 2 || ![llength $new_pins]} {
+    continue
+  }
+  set growth [expr {([half_perimeter [$net getITerms]] - [half_perimeter $kept_pins]) / 1000.0}]
+  if {$growth <= $::env(ECO_TAP_GROWTH)} {
+    continue
+  }
+  incr taps
+  set tap [odb::dbInst_create $block $tap_master overflow_tap_$taps]
+  set tap_net [odb::dbNet_create $block overflow_tap_net_$taps]
+  foreach iterm $new_pins {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  set box [$driver getBBox]
+  $tap setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $tap setPlacementStatus PLACED
+  puts [format "slice_timing: tap buffer on %s, %d new loads, %.1f um longer" [$net getName] [llength $new_pins] $growth]
+}
+global_connect
+puts "slice_timing: $taps tap buffers"
+
 repair_design -slew_margin 10 -verbose
 revert_start_changes
 # Sizing and threshold swaps first, then buffering; each round's changes to the signed-off slice's cells that

@@ -94,7 +94,11 @@ report_worst_slack -min -digits 1
 set boundary [boundary_slack $slice_pins]
 
 # Repair only when the slices' paths miss. Misses elsewhere in the top are the top's own and stay as they are.
-if {$boundary < 0} {
+# ECO_TOP_REPAIR=0 leaves a miss to the top's sign-off instead of repairing it, since the repair routes the
+# whole top again (about two hours and 36 GB on 8 threads).
+if {$boundary < 0 && !$::env(ECO_TOP_REPAIR)} {
+  puts "top_eco: the slices' paths miss by $boundary ps; the repair is left out (ECO_TOP_REPAIR=0) and the top kept"
+} elseif {$boundary < 0} {
   foreach inst [$block getInsts] {
     set start_master([$inst getName]) [[$inst getMaster] getName]
   }

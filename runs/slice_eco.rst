@@ -265,3 +265,25 @@ driver. Judged at global route on the placed database
 (``estimate_parasitics -global_routing``, flow constraints): setup +49.2
 ps, one slew pin over the limit by 5 ps, hold -20.2 ps before the timing
 stage's hold repair.
+
+Layout, second try of the fifth form. With the new cells on heavy nets
+beside their drivers, sign-off's extraction of the routed layout read
+-354.6 ps (the same ``hist_data`` paths): the read-back select's cells
+that join the address registers' outputs (``hist_addr[3]``,
+``hist_addr[4]``, each under 24 pins) still went to the median of their
+bank inputs, 65 to 77 um away. The timing stage was stopped before routing.
+
+Layout, third try (the run of record for this form): a new cell on
+signed-off nets takes the median of those nets' signed-off drivers (and
+of the signed-off cells that it drives), one point a net. The stage now
+lists the signed-off nets that the patch lengthens most (half-perimeter
+with and without the new pins, after legalization); the worst were still
+``hist_addr[4]``'s and ``hist_addr[3]``'s outputs (90.3 and 78.2 um, the
+select's cells that join a bank's data sit among the banks), a macro's
+read data bit 63 (61.7 um) and the loop's next-value nets of bank 0 (up
+to 40.5 um, where legalization spread the per-bit selects around the
+dense loop). The timing stage therefore first gives each signed-off net
+that keeps signed-off loads and grows by more than 20 um a tap buffer
+beside its driver for its new loads (``ECO_TAP_GROWTH``); on the placed
+database that is 9 nets, the two address outputs among them. The loop's
+next-value nets have no signed-off load left and are left to the repair.
