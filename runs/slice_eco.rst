@@ -287,3 +287,21 @@ that keeps signed-off loads and grows by more than 20 um a tap buffer
 beside its driver for its new loads (``ECO_TAP_GROWTH``); on the placed
 database that is 9 nets, the two address outputs among them. The loop's
 next-value nets have no signed-off load left and are left to the repair.
+
+Layout stage of the third try (``make eco-slice-layout``, 46 minutes, 12
+routing threads): 897 patch cells placed, 19 slew buffers and 34 hold
+buffers from the stage's repair, routed to 0 markers.
+
+Timing stage of the third try (``make eco-slice-timing``, log
+``slice_timing.log`` of variant ``overflowfix``). On sign-off's extraction
+of the routed layout it started at -301.2 ps of setup and -77.9 ps of hold
+(both corners, hold with the 30 ps input margin). It put 9 tap buffers on
+the lengthened nets, then 29 slew buffers, sized and swapped thresholds
+(74 threshold swaps of signed-off cells kept, 7 resizes in place), and
+reached -51.3 ps of setup before routing; that reading still has the
+routed extraction of the tapped nets, whose new pins had moved to the tap
+buffers. The input hold margin and the hold repair then took 530 hold
+buffers, for hold +2.0 ps with the margin. With the 897 patch cells and
+the layout stage's 53, that is about 1,500 cells added, so the 3% goal
+(1,543 instances) is at its limit before counting the resized cells: the
+30 ps input margin costs more cells than the goal leaves.

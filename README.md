@@ -37,20 +37,29 @@ cause.
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with ten fault cases). Its physical ECO on the signed-off slice
-(`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist with 1,440 cells from a synthesis of
-the patched RTL, places and routes them, repairs timing against sign-off's extraction and routes every net again
-on the start's guides. Its best sign-off (`signoff/ltm_slice_eco.toml`, fourth form) passes bench, coverage,
-mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop, hold (+2.4 ps) and the
-frozen placement, and fails setup by 25.9 ps on one clock gate's enable, slew on 33 pins, and the 3% goal
-(3.036%): the patch is too large to leave room for the buffers that its long nets need, so the slice's ECO is
-not closed. The bank loop's slack went from +91.8 to +2.9 ps (88.9 ps taken against the 60 ps kept). The top's ECO
-(`make top-overflow-eco`, record `runs/top_eco.rst`) ran on that best slice ECO and run top-J: the slices' paths
-meet on the changed views, so the top is left unchanged. Its sign-off (`signoff/ltm_top_eco.toml`) passes 26
-groups, timing among them, and fails on the changed slice (levels), the M4 width tool item, and the frozen
-check and 3% goal, which sign-off does not run on an unchanged top. Flat timing across the eight changed slices
-(`make flat-timing-eco`) misses setup by 25.9 ps (the slice's own) and hold by 13.0 ps at a port. The hand-off
-of the ECO and release 1.0 have not been run. The ECO's netlist
-patch calls z3, which the machine provides.
+(`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist from a synthesis of the patched RTL,
+places and routes the new cells, repairs timing against sign-off's extraction and routes every net again on the
+start's guides. Its best sign-off so far is the fourth form's (`signoff/ltm_slice_eco.toml`, commit `d22c02e`):
+bench, coverage, mutants, gate-level simulation, equivalence with the patched RTL, DRC, LVS, IR drop, hold
+(+2.4 ps) and the frozen placement pass, and setup fails by 25.9 ps on one clock gate's enable, slew on 33 pins
+and the 3% goal (3.036%); the bank loop's slack went from +91.8 to +2.9 ps. The fifth form (commits `b6350a8` to
+`4957b39`, `runs/slice_eco.rst`) cuts the patch from 1,440 to 897 cells: 28 of the 33 slew pins were one tie
+cell's net that the patch had spread across the slice, and the halving now reuses the signed-off increment
+(same function; the review rows O16 to O24 in `doc/design_review.rst`). Its layouts showed that the patch's
+placement decides timing: the read-back select of the halved flag, placed among the banks, gave the address
+registers' outputs up to 90 um more wire (-242 and -355 ps of setup at the `hist_data` registers on sign-off's
+extraction), which the stage now meets with tap buffers. The fifth form's repair also holds the slice's inputs
+30 ps beyond their budget, since the slice's views read port hold into a slice 22 to 26 ps better than flat
+timing (`runs/flat_timing.rst`); that took 530 hold buffers and brings the change to about the 3% goal. Its
+sign-off had not run when this was written, so the slice's ECO is not closed. The top's ECO (`make
+top-overflow-eco`, record `runs/top_eco.rst`) ran on the fourth form and run top-J: the slices' paths meet on
+the changed views, so the top is left unchanged; its sign-off passes 26 groups, timing among them, and fails on
+the changed slice (levels), the M4 width tool item, and the frozen check and 3% goal, which sign-off does not
+run on an unchanged top. Flat timing across the eight changed slices of the fourth form (`make
+flat-timing-eco`) misses setup by 25.9 ps (the slice's own) and hold by 13.0 ps at a port. `make handoff`
+packs the changed levels' views; it was run end to end once, on the fourth form and run top-J (26 minutes,
+all files packed, flat timing FAIL in its summary), and release 1.0 has not been run. The ECO's netlist patch
+calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
 
