@@ -181,6 +181,16 @@ file.
      - 0 after routing
      - ..
      - `slice_eco.rst`
+   * - slice-ECO, fifth form
+     - slice, overflow ECO of ``4957b39`` (897-cell patch)
+     - layout: new cells at the median of their signed-off nets' drivers, routed to 0 markers; timing stage: 9 tap buffers, 29 slew and 530 hold buffers (30 ps input margin), routing on the start's guides not finished when recorded (1,027 markers after its eighth iteration); no sign-off
+     - -301.2 before repair, -51.3 after (flow reading on the routed SPEF)
+     - ..
+     - +2.0 with the input margin (flow reading)
+     - ..
+     - ..
+     - ..
+     - `slice_eco.rst`
    * - top-ECO
      - top, top-J with the slice ECO's fourth form
      - top left unchanged (slice paths meet on the new views); full ECO sign-off (FAIL: levels, M4 width tool item, frozen and goal not run by the tool); flat timing -25.9 setup, -13.0 hold

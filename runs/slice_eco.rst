@@ -305,3 +305,15 @@ buffers, for hold +2.0 ps with the margin. With the 897 patch cells and
 the layout stage's 53, that is about 1,500 cells added, so the 3% goal
 (1,543 instances) is at its limit before counting the resized cells: the
 30 ps input margin costs more cells than the goal leaves.
+
+Routing of that timing stage, on the start's guides: 23,305, 5,194, 4,133,
+1,396, 1,276, 1,183, 1,082 and 1,027 markers in its first eight
+iterations (the fourth form's went to 0 in eight), about three minutes an
+iteration on 12 threads; it had not finished when this record was
+written, so the fifth form has no sign-off yet. The 530 hold buffers of
+the input margin make its changed nets about twice the fourth form's
+(1,160 nets given new guides). What the next attempt should change: a
+smaller input hold margin, or one given only to the inputs whose flat
+timing is short (the slice alone read 14 inputs under 15 ps and 61 under
+20 ps of hold on the fourth form), so that the hold buffers and the
+routing stay within the goal and converge.
