@@ -183,7 +183,7 @@ file.
      - `slice_eco.rst`
    * - slice-ECO, fifth form
      - slice, overflow ECO of ``4957b39`` (897-cell patch)
-     - layout: new cells at the median of their signed-off nets' drivers, routed to 0 markers; timing stage: 9 tap buffers, 29 slew and 530 hold buffers (30 ps input margin), routing on the start's guides not finished when recorded (1,027 markers after its eighth iteration); no sign-off
+     - layout: new cells at the median of their signed-off nets' drivers, routed to 0 markers; timing stage: 9 tap buffers, 29 slew and 530 hold buffers (30 ps input margin), routing on the start's guides not finished when recorded (631 markers after its 12th iteration); no sign-off
      - -301.2 before repair, -51.3 after (flow reading on the routed SPEF)
      - ..
      - +2.0 with the input margin (flow reading)

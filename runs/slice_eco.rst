@@ -307,8 +307,8 @@ the layout stage's 53, that is about 1,500 cells added, so the 3% goal
 30 ps input margin costs more cells than the goal leaves.
 
 Routing of that timing stage, on the start's guides: 23,305, 5,194, 4,133,
-1,396, 1,276, 1,183, 1,082 and 1,027 markers in its first eight
-iterations (the fourth form's went to 0 in eight), about three minutes an
+1,396, 1,276, 1,183, 1,082, 1,027 and, by its 12th iteration, 631 markers
+(the fourth form's went to 0 in eight), about three minutes an
 iteration on 12 threads; it had not finished when this record was
 written, so the fifth form has no sign-off yet. The 530 hold buffers of
 the input margin make its changed nets about twice the fourth form's
