@@ -69,8 +69,10 @@ eco-slice-layout: eco-slice-patch
 # Timing repair of the routed ECO against sign-off's extraction of it, at both corners. It starts from the
 # routed variant and writes its own, so that it can be run again alone.
 ECO_TIMING_MARGIN ?= 5
-# Hold at the slice's inputs beyond its budget, for flat timing (eco/slice_timing.tcl)
-ECO_INPUT_HOLD_MARGIN ?= 30
+# Hold at each of the slice's inputs is repaired to the signed-off slice's slack less this, in ps, so that the
+# top's margin for flat timing stays (eco/input_hold.tcl, eco/slice_timing.tcl)
+ECO_INPUT_HOLD_TOLERANCE ?= 1
+ECO_INPUT_HOLD_FILE = $(ECO_SLICE_INPUTS)/input_hold.txt
 # Growth of a signed-off net's half-perimeter, in um, above which its new loads take a tap buffer
 ECO_TAP_GROWTH ?= 20
 ECO_ROUTED_PARASITICS = $(ECO_SLICE_DIR)/routed_parasitics
@@ -85,10 +87,13 @@ eco-slice-timing:
 	cp $(ECO_SLICE_ROUTED)/6_final.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
 	ECO_START=$(abspath $(ECO_SLICE_START)) ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
 	  $(call ECO_FIX_RUN,start_cells,eco/start_cells.py)
+	ECO_START=$(abspath $(ECO_SLICE_START)) ECO_START_SPEF=$(abspath $(ECO_SLICE_INPUTS))/{corner}.spef \
+	  ECO_SDC=$(abspath eco/flow.sdc) ECO_INPUT_HOLD_FILE=$(abspath $(ECO_INPUT_HOLD_FILE)) \
+	  $(call ECO_FIX_RUN,input_hold,eco/input_hold.tcl)
 	ECO_START_CELLS=$(abspath $(ECO_SLICE_INPUTS)/start_cells.txt) \
 	ECO_TIMING_START=$(abspath $(ECO_SLICE_ROUTED)/6_final.odb) \
 	  ECO_TIMING_SPEF=$(abspath $(ECO_ROUTED_PARASITICS))/parasitics/{corner}.spef \
-	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_INPUT_HOLD_MARGIN=$(ECO_INPUT_HOLD_MARGIN) ECO_TAP_GROWTH=$(ECO_TAP_GROWTH) ECO_SDC=$(abspath eco/flow.sdc) \
+	  ECO_TIMING_MARGIN=$(ECO_TIMING_MARGIN) ECO_INPUT_HOLD_TOLERANCE=$(ECO_INPUT_HOLD_TOLERANCE) ECO_INPUT_HOLD_FILE=$(abspath $(ECO_INPUT_HOLD_FILE)) ECO_TAP_GROWTH=$(ECO_TAP_GROWTH) ECO_SDC=$(abspath eco/flow.sdc) \
 	  $(call ECO_FIX_RUN,slice_timing,eco/slice_timing.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
 	$(ECO_FIX_ORFS) do-6_report do-gds
 

@@ -210,28 +210,50 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-# Hold at the slice's inputs is repaired ECO_INPUT_HOLD_MARGIN beyond the budget: the slice's Liberty view,
-# on which the top is timed, holds the slice's own paths without the derates that flat timing puts on them,
-# and flat timing of the fourth form read port paths into slice 4 22 to 26 ps worse than the slice alone
-# did (scan_in[7]: +13.2 ps alone, -13.0 ps flat; runs/slice_eco.rst). Only the repair reads this tighter
-# minimum input delay; sign-off keeps the budget of the slice's constraints.
-if {$::env(ECO_INPUT_HOLD_MARGIN) > 0} {
-  set reference ""
-  foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
-    set reference $pin
+# Hold at the slice's inputs is repaired to what the signed-off slice had, less ECO_INPUT_HOLD_TOLERANCE ps
+# (eco/input_hold.tcl wrote the start's figures). The top is timed on the slice's views and keeps its paths
+# into the slices 28 ps beyond the views' hold reading for flat timing (flow/ltm_top/margins.tcl); an input
+# path that the ECO shortened would take that margin away while the slice's own budget still passed. (The
+# fifth form repaired every input 30 ps beyond the budget instead, which took 530 hold buffers; runs/slice_eco.rst.)
+# Only the repair reads these tighter minimum input delays; sign-off keeps the budget of the slice's constraints.
+set reference ""
+foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
+  set reference $pin
+}
+if {$reference eq ""} {
+  error "slice_timing: no reference pin of the port budgets"
+}
+set file [open $::env(ECO_INPUT_HOLD_FILE)]
+set held 0
+set lines 0
+foreach line [split [read $file] \n] {
+  if {$line eq ""} {
+    continue
   }
-  if {$reference eq ""} {
-    error "slice_timing: no reference pin of the port budgets"
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+    error "slice_timing: cannot read '$line' in $::env(ECO_INPUT_HOLD_FILE)"
   }
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ne "clk"} {
-      lappend inputs $port
+  incr lines
+  set target [expr {$slack - $::env(ECO_INPUT_HOLD_TOLERANCE)}]
+  if {$target > 0} {
+    set port [get_ports $name]
+    if {$port eq ""} {
+      error "slice_timing: no input $name"
     }
+    set_input_delay -clock clk -reference_pin $reference -min [expr {-$target}] $port
+    incr held
   }
-  set_input_delay -clock clk -reference_pin $reference -min [expr {-$::env(ECO_INPUT_HOLD_MARGIN)}] $inputs
-  puts "slice_timing: hold at [llength $inputs] inputs repaired $::env(ECO_INPUT_HOLD_MARGIN) ps beyond the budget"
-  report_worst_slack -min -digits 1
+}
+close $file
+if {!$lines} {
+  error "slice_timing: no input in $::env(ECO_INPUT_HOLD_FILE)"
+}
+puts "slice_timing: hold at $held of $lines inputs repaired to the signed-off slice's slack less\
+  $::env(ECO_INPUT_HOLD_TOLERANCE) ps"
+report_worst_slack -min -digits 1
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+  puts "slice_timing: hold [format %.1f [get_property $path slack]] ps at [get_full_name [get_property $path endpoint]]\
+    from [get_full_name [get_property $path startpoint]]"
 }
 repair_timing -hold -hold_margin 2
 revert_start_changes

@@ -71,6 +71,13 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
+# Hold into the slices is judged with 25 ps beyond the changed views' reading, since flat timing reads it 22 to
+# 24 ps worse than a view does (flow/ltm_top/margins.tcl); the other margins of the flow are left out, as in the
+# top's threshold-swap stage.
+set ::margin_port_hold 0
+set ::margin_slice_hold 0
+set ::margin_slice_input_hold 25
+source $::env(TOP_FLOW_DIR)/margins.tcl
 set_propagated_clock [all_clocks]
 
 # Paths into and out of the slices, where the changed views can move the top's timing

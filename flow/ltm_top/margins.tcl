@@ -13,6 +13,12 @@
 # - The slices' clock pins: flat timing read setup into a slice up to 16.6 ps worse than the top's sign-off
 #   on the slice's view (ev_sojourn into slice 1 in run top-E). Paths into the slices repair to 15 ps more
 #   setup.
+# - The slices' clock pins, hold: flat timing read hold into a slice 22 to 24 ps worse than the top's sign-off
+#   on the slice's view (scan_in[39] into slice 4, +11.0 on the view and -13.0 flat; ev_port[110], +15.2 and
+#   -6.8; runs/flat_timing.rst). A view's hold check holds the slice's own clock insertion (about 340 ps at the
+#   fast corner) without the constraints' 1.05 late and 0.95 early derates, which flat timing puts on it. Paths
+#   into the slices repair to ::margin_slice_input_hold ps more hold: 35 in the tree stage, on estimated wires;
+#   the stages on the routed top set it lower before sourcing this file.
 
 # Registers within eight cells of a net in nets, through combinational cells only
 proc margin_registers {nets} {
@@ -86,7 +92,11 @@ if {![info exists ::margin_port_hold]} {
   set ::margin_port_hold 20
 }
 set_clock_uncertainty -hold [expr {8 + $::margin_port_hold}] $margin_port_fed
+if {![info exists ::margin_slice_input_hold]} {
+  set ::margin_slice_input_hold 35
+}
 set_clock_uncertainty -setup 42 $margin_slice_clocks
-set_clock_uncertainty -hold 8 $margin_slice_clocks
+set_clock_uncertainty -hold [expr {8 + $::margin_slice_input_hold}] $margin_slice_clocks
 puts "margins: [llength $margin_slice_fed] registers fed by slice outputs hold $::margin_slice_hold ps more,\
-  [llength $margin_port_fed] registers fed by input ports hold $::margin_port_hold ps more, 8 slice clock pins setup 15 ps more"
+  [llength $margin_port_fed] registers fed by input ports hold $::margin_port_hold ps more, 8 slice clock pins setup 15 ps\
+  and hold $::margin_slice_input_hold ps more"

@@ -77,6 +77,7 @@ set_propagated_clock [all_clocks]
 # sign-off's here
 set ::margin_port_hold 0
 set ::margin_slice_hold $::env(TIMING_FIX_SLICE_HOLD_MARGIN)
+set ::margin_slice_input_hold 28
 source $::env(TOP_FLOW_DIR)/margins.tcl
 
 puts "timing_fix: before"

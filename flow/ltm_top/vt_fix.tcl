@@ -24,6 +24,9 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set ::margin_port_hold 0
 set ::margin_slice_hold 0
+# Hold into the slices keeps 28 ps beyond the views' reading for flat timing (margins.tcl), so that no swap
+# takes it back; the flat reading was 22 to 24 ps worse than the views'.
+set ::margin_slice_input_hold 28
 source $::env(TOP_FLOW_DIR)/margins.tcl
 set_propagated_clock [all_clocks]
 
