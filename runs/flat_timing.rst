@@ -434,3 +434,19 @@ of record, and the pre-ECO port hold miss (-2.0 ps) stays open. The
 overflow ECO instead repairs hold at the slice's inputs 30 ps beyond the
 slice's budget (runs/slice_eco.rst, fifth form), which serves every
 instance.
+
+The margin in the top's repair (run top-L)
+------------------------------------------
+
+The port and slice-edge hold misses are now met where the cause lies: in
+the top's repair, which times its paths into the slices on the views. From
+commit ``c0950c2``, ``flow/ltm_top/margins.tcl`` gives the checks at the
+slices' clock pins 35 ps more hold uncertainty in the tree stage and at
+global route, 28 ps in the threshold-swap and routed repair stages, and
+``eco/top_eco.tcl`` judges the changed views with 25 ps; the gap that these
+cover is 22 to 24 ps (the two paths above). The slice's overflow ECO no
+longer adds 30 ps to every input but holds each input to the signed-off
+slice's hold slack less 1 ps (``runs/slice_eco.rst``, sixth form). Run
+top-L (``runs/top_fourth_run.rst``) is the first top built so; its tree
+stage put 295 hold buffers (run top-J: 135), and its flat timing has not
+been run yet, so the pre-ECO port miss of run top-J stays open until it is.

@@ -201,3 +201,23 @@ file.
      - 0 (unchanged)
      - 3,695.9
      - `top_eco.rst`
+   * - slice-D rebuilt
+     - slice, ``c0950c2`` (slice flow unchanged since slice-D)
+     - GDS, clock pin repair and full sign-off from an empty ``build/`` on a new machine: SIGNOFF PASS, 29 groups, ``record`` among them (every recorded figure the same)
+     - +4.3 (sign-off)
+     - 0
+     - +7.3 fast (sign-off)
+     - 0
+     - 0 after routing (stubborn-tile pass at 40 GB); DRC and LVS pass
+     - 6,447.8
+     - `top_fourth_run.rst`
+   * - top-L
+     - top, ``c0950c2``
+     - detailed route (running when recorded)
+     - -25.0 at global route (with the slices' extra 15 ps)
+     - ..
+     - -14.0 at global route (with the margins)
+     - 0
+     - ..
+     - ..
+     - `top_fourth_run.rst`

@@ -317,3 +317,30 @@ smaller input hold margin, or one given only to the inputs whose flat
 timing is short (the slice alone read 14 inputs under 15 ps and 61 under
 20 ps of hold on the fourth form), so that the hold buffers and the
 routing stay within the goal and converge.
+
+Sixth form: each input held to the signed-off slice's hold
+----------------------------------------------------------
+
+The fifth form's 30 ps on every input was a stand-in for a margin that
+belongs to the top: the slice's views read hold into a slice 22 to 24 ps
+better than flat timing (``runs/flat_timing.rst``). The top's repair now
+keeps that margin on its own paths into the slices
+(``flow/ltm_top/margins.tcl``, run top-L in ``runs/top_fourth_run.rst``),
+so the ECO only has to leave the slice's inputs no worse than they were.
+``eco/input_hold.tcl`` reads the signed-off slice with sign-off's
+extraction of it and writes each input's worst hold slack over both
+corners; the timing stage then repairs hold at each input to that slack
+less ``ECO_INPUT_HOLD_TOLERANCE`` (1 ps), by a tighter minimum input delay
+that only the repair reads. On the rebuilt signed-off slice the script
+timed 260 inputs (5 minutes; the eight unread ``rb_wdata[31:24]`` and
+``scan_en``, which drives only scan enables, have no hold path), from
+11.4 ps (``timestamp[18]``) up; 206 of them are under 30 ps.
+
+Layout stage (``make slice-overflow-eco``, commit ``c0950c2``, on 4 threads
+and 6 for routing beside the top's run top-L): the patch and placement came
+out as the fifth form's third try did (897 cells added, 29 of them
+registers, 8 removed; the same lengthened nets, ``_00777_`` by 90.3 um and
+``_00776_`` by 78.2 um first). Its routing, beside the top's, took about 20
+minutes an iteration (20,086, 3,470 and 2,566 markers after the first three);
+it had not finished when this record was written, so the sixth form has no
+timing stage or sign-off yet.

@@ -48,10 +48,14 @@ cell's net that the patch had spread across the slice, and the halving now reuse
 (same function; the review rows O16 to O24 in `doc/design_review.rst`). Its layouts showed that the patch's
 placement decides timing: the read-back select of the halved flag, placed among the banks, gave the address
 registers' outputs up to 90 um more wire (-242 and -355 ps of setup at the `hist_data` registers on sign-off's
-extraction), which the stage now meets with tap buffers. The fifth form's repair also holds the slice's inputs
-30 ps beyond their budget, since the slice's views read port hold into a slice 22 to 26 ps better than flat
-timing (`runs/flat_timing.rst`); that took 530 hold buffers and brings the change to about the 3% goal. Its
-sign-off had not run when this was written, so the slice's ECO is not closed. The top's ECO (`make
+extraction), which the stage now meets with tap buffers. The fifth form's repair also held the slice's inputs
+30 ps beyond their budget, since the slice's views read port hold into a slice 22 to 24 ps better than flat
+timing (`runs/flat_timing.rst`); that took 530 hold buffers, brought the change to about the 3% goal, and its
+routing had not converged when stopped. That margin now lies in the top's repair, which keeps 35 ps (tree stage)
+and 28 ps (routed stages) beyond the views' hold reading on its paths into the slices (`flow/ltm_top/margins.tcl`,
+run top-L in `runs/top_fourth_run.rst`), and the slice's ECO (sixth form, commit `c0950c2`) only holds each input
+to the signed-off slice's hold slack less 1 ps. Neither the sixth form nor run top-L had reached sign-off when
+this was written, so the slice's ECO is not closed. The top's ECO (`make
 top-overflow-eco`, record `runs/top_eco.rst`) ran on the fourth form and run top-J: the slices' paths meet on
 the changed views, so the top is left unchanged; its sign-off passes 26 groups, timing among them, and fails on
 the changed slice (levels), the M4 width tool item, and the frozen check and 3% goal, which sign-off does not
@@ -130,6 +134,10 @@ the check that the committed test cases match their generator, and the slice cou
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a final netlist |
 | `make flat-timing` | times both levels flat, the slice's parasitics read once for each instance |
 | `make targets`, `make targets-faults` | the project's checks of targets that sign-off does not measure, and their fault cases |
+
+On a new machine, from an empty `build/`, `make signoff-slice` (commit `c0950c2`) rebuilt the slice and its clock
+pin repair and gave SIGNOFF PASS with every recorded figure the same (its `record` check passed; runs/runs.rst,
+row "slice-D rebuilt"); there its detailed routing took 70 minutes and a stubborn-tile pass of 40 GB.
 
 `build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11; runs repeat
 at a fixed thread count. In the last runs, stage by stage, the slice took about 45 minutes to GDS (30 of them in
