@@ -341,6 +341,9 @@ and 6 for routing beside the top's run top-L): the patch and placement came
 out as the fifth form's third try did (897 cells added, 29 of them
 registers, 8 removed; the same lengthened nets, ``_00777_`` by 90.3 um and
 ``_00776_`` by 78.2 um first). Its routing, beside the top's, took about 20
-minutes an iteration (20,086, 3,470 and 2,566 markers after the first three);
-it had not finished when this record was written, so the sixth form has no
-timing stage or sign-off yet.
+minutes an iteration (20,086, 3,470 and 2,566 markers after the first three,
+6 after the sixth). In its seventh (stubborn-tile) iteration, with 2 markers
+left, the kernel killed it for memory (16.2 GB resident) while the top's
+routing beside it held 31 GB; its score had been raised so that the kill
+would fall on it and not on the top's longer run. It is run again after the
+top's routing, so the sixth form has no timing stage or sign-off yet.
