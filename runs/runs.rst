@@ -213,7 +213,7 @@ file.
      - `top_fourth_run.rst`
    * - top-L
      - top, ``c0950c2``
-     - detailed route (running when recorded)
+     - detailed route (1 marker after 34 iterations, still running when recorded)
      - -25.0 at global route (with the slices' extra 15 ps)
      - ..
      - -14.0 at global route (with the margins)

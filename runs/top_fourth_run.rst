@@ -53,6 +53,8 @@ recorded figure of run slice-D with its clock fix came out the same).
 - Detailed routing started at 02:50 on 8 threads beside the slice ECO's
   routing on 6; its first iteration left 12,064 markers after 40 minutes,
   and the next 12 left 1,960, 1,550, 116, 50, 23, 23, 5, 4, 4, 4, 3 and 3
-  (32.9 GB at the peak). It was in its 13th (stubborn-tile) iteration
-  after two hours when this record was written, so run top-L has no
-  routed database, repair stage, sign-off or flat timing yet.
+  (32.9 GB at the peak). It held 3 markers from the 12th iteration to the
+  30th and 1 after the 34th; it was still routing, two and a half hours
+  in, when this record was written, so run top-L has no routed database,
+  repair stage, sign-off or flat timing yet. (Run top-J's routing also
+  held a few markers for about 35 iterations before it ended with 0.)
