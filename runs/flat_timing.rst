@@ -448,5 +448,13 @@ cover is 22 to 24 ps (the two paths above). The slice's overflow ECO no
 longer adds 30 ps to every input but holds each input to the signed-off
 slice's hold slack less 1 ps (``runs/slice_eco.rst``, sixth form). Run
 top-L (``runs/top_fourth_run.rst``) is the first top built so; its tree
-stage put 295 hold buffers (run top-J: 135), and its flat timing has not
-been run yet, so the pre-ECO port miss of run top-J stays open until it is.
+stage put 295 hold buffers (run top-J: 135). Flat timing on its
+threshold-swapped database (before the routed repair; sign-off's extraction
+of each level) meets hold on every path into a slice, the worst +8.6 ps
+(``ev_class[18]`` into slice 1; ``scan_in[39]`` into slice 4 is at +11.2 ps,
+-13.0 ps on the ECO's fourth form on run top-J), and across the slice edges
++11.0 ps; setup is +2.7 ps (func slow, ``exp_tready`` into the packer). Its
+one miss, -1.1 ps at the fast corner in func and shift, is the top's own
+port path ``timestamp[22]`` into ``u_time_dist/timestamp[22]``, which the
+top's sign-off read at -0.2 ps on the same database and which the routed
+repair stage takes up (``runs/top_fourth_run.rst``).

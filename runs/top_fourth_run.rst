@@ -54,7 +54,45 @@ recorded figure of run slice-D with its clock fix came out the same).
   routing on 6; its first iteration left 12,064 markers after 40 minutes,
   and the next 12 left 1,960, 1,550, 116, 50, 23, 23, 5, 4, 4, 4, 3 and 3
   (32.9 GB at the peak). It held 3 markers from the 12th iteration to the
-  30th and 1 after the 34th; it was still routing, two and a half hours
-  in, when this record was written, so run top-L has no routed database,
-  repair stage, sign-off or flat timing yet. (Run top-J's routing also
-  held a few markers for about 35 iterations before it ended with 0.)
+  30th and 1 after the 34th, and ended with 1 marker after 2 h 54 min
+  (``5_route_drc.rpt``; the routed repair takes that net's wires out and
+  routes it again, as in run top-J).
+- Threshold swaps (``vt_fix.tcl``, sign-off's extraction of the routed top,
+  28 ps more hold at the slices' clock pins): before them setup -9.1 ps and
+  hold -7.9 ps against the stage's margins; 1 cell swapped for setup, 8
+  drivers for slew, 15 cells for hold (three rounds), 5 for the setup that
+  the hold swaps cost on the packer's ``exp_tready`` paths. The stage ended
+  at setup +0.8 ps and hold -1.3 ps (``u_time_dist/timestamp[22]`` from its
+  port) against its margins, so it reported its goals missed.
+- Sign-off's slack and electrical groups on the swapped database
+  (``build/signoff/top_vt_check``): electrical passed; slack failed on one
+  endpoint, hold -0.2 ps at the fast corner in func and shift on
+  ``timestamp[22]`` into ``u_time_dist/timestamp[22]``; setup +4.2 ps. The
+  routed repair therefore runs (``timing_fix.tcl``).
+
+Flat timing on the swapped database
+-----------------------------------
+
+``make flat-timing`` was run on the swapped database (its ``vt_check``
+link, with sign-off's extraction of it in ``build/signoff/top_vt_check``,
+and the signed-off slice with its own sign-off extraction in all eight
+places), all four sessions in 2,382 s beside other runs:
+
+====== ====== =========== =========== ============= ===========
+mode   corner setup worst hold worst  hold at ports hold, edges
+====== ====== =========== =========== ============= ===========
+func   slow   +2.7        +4.8        +61.5         +27.7
+func   fast   +188.7      -1.1        -1.1          +11.0
+shift  slow   +708.8      +4.8        +61.5         +27.7
+shift  fast   +793.8      -1.1        -1.1          +11.0
+====== ====== =========== =========== ============= ===========
+
+The one miss is the top's own port path ``timestamp[22]`` into
+``u_time_dist/timestamp[22]`` (-1.1 ps, the endpoint that the top's
+sign-off read at -0.2 ps), which the routed repair takes up. Every path into
+a slice meets hold: the worst is +8.6 ps (``ev_class[18]`` into slice 1),
+and ``scan_in[39]`` into slice 4, which flat timing of the ECO's fourth form
+on run top-J read at -13.0 ps, is at +11.2 ps. Hold across the slice edges
+is +11.0 ps at the worst. The margin at the slices' clock pins therefore
+does what it was put in for; its cost is the tree stage's 160 more hold
+buffers.
