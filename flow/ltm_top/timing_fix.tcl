@@ -10,6 +10,19 @@ set block [ord::get_db_block]
 # A few M2 to M7 via stacks of the grid leave their M3 landing too close to a signal wire beside a pin,
 # and the router's stubborn-tile passes end with those spacing markers. Each such stack is removed (its
 # rail keeps the stacks on the straps either side, 10.8 um apart) and the signal net is routed again.
+# Only the stack's own vias go, from M2 up to M7: a rail's M1 to M2 via array runs the width of the die and
+# lies under every marker on its row, and taking it out left the whole M1 rail unconnected (run top-L,
+# PSM-0069 in the final report), and the M7 to M8 vias belong to the straps.
+proc stack_via {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    error "timing_fix: a via of the grid with no via definition"
+  }
+  return [expr {[[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6}}]
+}
 set grid_nets {}
 set stacks_removed 0
 set report [open $::env(TIMING_FIX_ROUTE_DRC)]
@@ -36,7 +49,7 @@ foreach {all type nets x0 y0 x1 y1 layer} [regexp -all -inline \
   set centres {}
   foreach wire [[$block findNet $supply] getSWires] {
     foreach sbox [$wire getWires] {
-      if {![$sbox isVia] || [$sbox xMax] < [lindex $box 0] || [$sbox xMin] > [lindex $box 2] ||
+      if {![$sbox isVia] || ![stack_via $sbox] || [$sbox xMax] < [lindex $box 0] || [$sbox xMin] > [lindex $box 2] ||
           [$sbox yMax] < [lindex $box 1] || [$sbox yMin] > [lindex $box 3]} {
         continue
       }
@@ -47,7 +60,7 @@ foreach {all type nets x0 y0 x1 y1 layer} [regexp -all -inline \
     lassign $centre cx cy
     foreach wire [[$block findNet $supply] getSWires] {
       foreach sbox [$wire getWires] {
-        if {[$sbox isVia] && abs(([$sbox xMin] + [$sbox xMax]) / 2 - $cx) <= 20 &&
+        if {[$sbox isVia] && [stack_via $sbox] && abs(([$sbox xMin] + [$sbox xMax]) / 2 - $cx) <= 20 &&
             abs(([$sbox yMin] + [$sbox yMax]) / 2 - $cy) <= 20} {
           odb::dbSBox_destroy $sbox
         }
