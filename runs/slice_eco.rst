@@ -345,5 +345,11 @@ minutes an iteration (20,086, 3,470 and 2,566 markers after the first three,
 6 after the sixth). In its seventh (stubborn-tile) iteration, with 2 markers
 left, the kernel killed it for memory (16.2 GB resident) while the top's
 routing beside it held 31 GB; its score had been raised so that the kill
-would fall on it and not on the top's longer run. It is run again after the
-top's routing, so the sixth form has no timing stage or sign-off yet.
+would fall on it and not on the top's longer run.
+
+The routing was run again from the same placement (``eco/route.tcl`` on 7
+threads beside the top's routed repair on 8, with 32 GB of swap added to the
+machine so that neither run could be killed): no global-route overflow, and
+detailed routing left 20,086, 3,470, 2,761, 170, 13, 6, 6, 1 and 1 markers
+after its iterations and 0 at the end, in 1 h 16 min at 16.3 GB at the peak
+(306,712 um). The final report and GDS followed.
