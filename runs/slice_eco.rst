@@ -353,3 +353,81 @@ machine so that neither run could be killed): no global-route overflow, and
 detailed routing left 20,086, 3,470, 2,761, 170, 13, 6, 6, 1 and 1 markers
 after its iterations and 0 at the end, in 1 h 16 min at 16.3 GB at the peak
 (306,712 um). The final report and GDS followed.
+
+Timing stage and sign-off of the sixth form
+-------------------------------------------
+
+``make eco-slice-timing ECO_THREADS=4 ECO_ROUTE_THREADS=7`` (commit
+``653e491``, beside the top's routed repair on 8 threads) on the routed
+layout above:
+
+- ``input_hold.tcl``: 260 inputs timed on the signed-off slice, as before.
+- Before repair (sign-off's extraction of the routed layout): setup
+  -301.2 ps, hold -77.9 ps against the stage's margins. Nine tap buffers
+  went on the signed-off nets that the patch lengthened by more than 20 um
+  (``_00777_`` 90.3 um, ``_00776_`` 78.2 um and seven more).
+- Setup repair reached +5.5 ps against its 5 ps margin in each of its three
+  rounds, but each round's changes to signed-off cells that would move or
+  change pins (5 of them) were taken back, which left -51.3 ps at
+  ``registers.hist_data1[29]``; the resizer's buffering stopped on
+  ``registers.hist_addr[3]`` and ``g_bank[0].histogram_bank.fetch_lag[0]``
+  (RSZ-0075). 74 threshold swaps and 7 resizes in place of signed-off cells
+  were kept.
+- Hold: the 260 inputs held to the start's slack less 1 ps; 332 hold
+  buffers. The worst hold before it, -77.9 ps, was on the three new bit-63
+  registers of bank 0 (see the clock slew below).
+- 384 cells added or resized, 7 cells of the ECO's start moved by
+  legalization; all 49,779 signal nets routed again on their guides, 0
+  markers (about 1 h 10 min).
+
+``make eco-slice-report``: 1,320 cells added, 8 removed, 81 resized, 0
+moved, **1,409 changed, 2.74%** of the signed-off slice's 51,454 instances
+(the goal is 3%). At the slow corner on the final report's extraction:
+setup -92.7 ps (7 endpoints, TNS -167.9 ps), the bank loop -32.4 ps at
+``g_bank[0].histogram_bank.loop_value[10]`` (signed-off slice: +91.8 ps).
+
+``make signoff-slice-eco`` (``build/ltm_slice_eco/signoff``): SIGNOFF FAIL,
+24 groups passed (bench, coverage, mutants, gate-level simulation,
+equivalence, DRC, LVS, IR drop, routing, power, placement among them),
+failed frozen, slack, clocks and goals, open electrical and record.
+Figures: setup -92.7 ps, hold -1.8 ps, ``eco_changed_pct`` 2.7384, cell
+area 6,570.6 um2, power 98.2 mW.
+
+- frozen: the configuration still excepted the fourth form's moved
+  ``fetch_from_loop`` registers, which this form leaves alone, and sign-off
+  fails an exception that matches no change. The exception is removed from
+  ``signoff/ltm_slice_eco.toml``; ``signoff run --only lock,frozen`` on the
+  same database then gave the result in ``build/ltm_slice_eco/signoff_frozen``.
+- goals: the 3% goal passes (2.74%), so its pending row was removed; the
+  goal group failed only because that row was still listed.
+- setup -92.7 ps at ``registers.config_gate.gate/ENA`` from
+  ``g_bank[0].histogram_bank.write_forced``: the clock gate is clocked at
+  116 ps against 312 ps at the launching bank register, and on the path the
+  signed-off ``_53166_`` (AO21x1) now drives 27.2 fF with 264 ps of slew,
+  the patch having moved its loads. The tap-buffer rule does not reach it,
+  since none of its signed-off loads is left on the net, and the repair may
+  not resize it, since its larger twins do not fit in place. The same
+  enable read -25.9 ps in the fourth form.
+- setup -32.4 ps in the bank loop, through the patch's
+  ``overflow_cell_296`` (AND3x1, SLVT) driving 10.4 fF to
+  ``loop_value[10]``: the patch cell is placed beside the logic that it
+  joins, but its output wire is long once routed.
+- clocks: 241 ps of clock slew (limit 60) on the three new bit-63 registers
+  of bank 0 (``second_data_value``, ``second_result_value`` and
+  ``writeback_value``). The layout stage placed them beside walker 1's
+  registers, which they are scanned after, and clocked them from their own
+  clock's nearest leaf with room (``clknet_leaf_11`` of bank 0's gated
+  clock), which lies far from that place. The same placement gave their
+  scan inputs -77.9 ps of hold before repair.
+- electrical: slew over 0.32 ns on 24 pins, worst 0.550 ns at
+  ``output894/A`` and 0.544 ns at ``_47742_/B``, nets of signed-off buffers
+  (``place4282``, ``place4775``) after every net was routed again.
+- hold -1.8 ps on one signed-off scan path (``g_bank[2]``'s
+  ``fetch_value[4]`` into ``g_bank[3]``'s ``second_data_value[28]/SI``) at
+  the fast corner, also after the full reroute.
+
+Next, for a seventh form: place each new register within reach of its clock
+leaf (or give the new bit-63 registers a leaf of their own), let the stage
+buffer the output of a signed-off driver whose loads the patch has all
+taken, and size the patch's own drivers for their routed wire before the
+final route. None of this was run.

@@ -53,13 +53,14 @@ odb = "$odb"
 gds = "build/ltm_slice_eco/results/asap7/ltm_slice/overflowfix/6_final.gds"
 
 # The ECO starts from the signed-off slice and keeps its pins, outline and placement. Its own changes are the
-# exceptions: the tie cells that held each macro's spare bit low, which the halved flag now drives, and the
-# registers that repair upsized for their new loads and legalization then moved beside their old place.
+# exceptions: the tie cells that held each macro's spare bit low, which the halved flag now drives. (The
+# fourth form's repair also upsized and moved the fetch_from_loop registers; the timing stage now keeps every
+# register of the signed-off slice as it was, so they are no longer excepted.)
 [frozen]
 start = "build/ltm_slice/results/asap7/ltm_slice/clockfix/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["g_bank*.histogram_bank.macro*.regfile_*", "g_bank*.histogram_bank.fetch_from_loop*"]
-reason = "the spare bit's tie cells and the upsized registers that the overflow ECO changes"
+except = ["g_bank*.histogram_bank.macro*.regfile_*"]
+reason = "the spare bit's tie cells, which the overflow ECO removes"
 
 # At most 3% of the signed-off slice's 51,454 instances (filler and decap cells aside) may change.
 [[goal]]
