@@ -397,7 +397,7 @@ area 6,570.6 um2, power 98.2 mW.
   ``fetch_from_loop`` registers, which this form leaves alone, and sign-off
   fails an exception that matches no change. The exception is removed from
   ``signoff/ltm_slice_eco.toml``; ``signoff run --only lock,frozen`` on the
-  same database then gave the result in ``build/ltm_slice_eco/signoff_frozen``.
+  same database then passed frozen (6 of 6 items, ``build/ltm_slice_eco/signoff_frozen``).
 - goals: the 3% goal passes (2.74%), so its pending row was removed; the
   goal group failed only because that row was still listed.
 - setup -92.7 ps at ``registers.config_gate.gate/ENA`` from
