@@ -212,12 +212,22 @@ file.
      - 6,447.8
      - `top_fourth_run.rst`
    * - top-L
-     - top, ``c0950c2``
-     - detailed route (1 marker after 34 iterations, still running when recorded)
-     - -25.0 at global route (with the slices' extra 15 ps)
-     - ..
-     - -14.0 at global route (with the margins)
+     - top, flow of ``c0950c2``, repair of ``653e491`` with the grid clean-up
+     - full sign-off: SIGNOFF OPEN, 28 groups passed, open only DRC (M4.W.3 tool item, 11,108 markers) and record; flat timing PASS (setup +2.8, hold +2.5 ps)
+     - +3.4 (sign-off)
      - 0
-     - ..
-     - ..
+     - +6.0 (sign-off)
+     - 0
+     - 0 after the routed repair; LVS passes
+     - 3,718.9
      - `top_fourth_run.rst`
+   * - slice ECO sixth form
+     - slice ECO, ``653e491``
+     - full sign-off: SIGNOFF FAIL, 24 groups passed; setup, hold, clock slew and slew fail; 2.74% of instances changed (goal 3%)
+     - -92.7 (sign-off)
+     - -167.9 (final report)
+     - -1.8 fast (sign-off)
+     - 0
+     - 0 after routing; DRC and LVS pass
+     - 6,570.6
+     - `slice_eco.rst`

@@ -96,3 +96,77 @@ on run top-J read at -13.0 ps, is at +11.2 ps. Hold across the slice edges
 is +11.0 ps at the worst. The margin at the slices' clock pins therefore
 does what it was put in for; its cost is the tree stage's 160 more hold
 buffers.
+
+Routed repair, grid clean-up and sign-off
+-----------------------------------------
+
+The routed repair (``timing_fix.tcl``, 8 threads) ran twice on the swapped
+database. Both times it reported 1 marker against the grid, hold -2.6 ps
+and setup +1.2 ps against its margins before repair, 79 hold buffers (hold
++5.0 ps), 42 resizes for the setup that they cost (setup +2.4 ps), and 105
+cells added, resized or moved, with 189 nets routed again.
+
+- First run: detailed routing ended with 0 markers, and the final report
+  stopped on PSM-0069: the whole M1 VSS rail at y = 103.68 um was
+  unconnected. The marker beside the grid stack at x = 743.6 um overlapped
+  the row's M1 to M2 via array, which runs the width of the die, so the
+  stack removal took that array out as well. ``timing_fix.tcl`` now clears
+  only a stack's M2 to M7 vias (commit ``653e491``).
+- Second run (commit ``653e491``): 1 stack cleared; detailed routing left
+  291, 224, 222, 7, 1, 1 and 0 markers, in 58 min at 10.5 GB at the peak.
+  The final report stopped again on PSM-0069, on the stack's two M5 and M6
+  patches, which pdngen draws as wires of their own and which stayed
+  behind without vias. A new stage after the repair,
+  ``flow/ltm_top/grid_cleanup.tcl``, removes supply patches under 2 um on
+  M3 to M6 that no via of their net touches: it removed exactly those two,
+  and the final report and GDS then completed.
+
+``signoff run signoff/ltm_top.toml --out build/signoff/ltm_top`` on that
+database (signoff 1.6d, about 1 h 20 min in all, the DRC group 59 min):
+**SIGNOFF OPEN**, 28 groups passed, open drc and record, and none failed.
+
+- slack: setup +3.4 ps, hold +6.0 ps, worst over both modes and the three
+  corners; electrical, clocks (clock slew included), corners, sdc,
+  constrained and exceptions pass.
+- equiv, gatesim, lvs, routing, grid, ir (VDD 1.63%, VSS 1.60%), power
+  (797.3 mW), levels (the signed-off slice) and goals pass.
+- drc: open only on M4.W.3, 11,108 markers of the same kind as in runs
+  top-H and top-J (the lone M4 pads of the slices' grid vias over their
+  memories' supply pins; the tool row in ``signoff/pending``).
+- record: the recorded top figures are still run top-E's; this run's cell
+  area is 3,718.9 um2, wire length 298,510 um, hold +6.0 ps.
+
+Flat timing on the final top
+----------------------------
+
+``make flat-timing`` on the final databases of run top-L and slice-D with
+its clock fix, each with sign-off's extraction (``build/flat_timing``, 4
+sessions in 2,179 s): **flat_timing PASS**.
+
+====== ====== =========== =========== ============= ===========
+mode   corner setup worst hold worst  hold at ports hold, edges
+====== ====== =========== =========== ============= ===========
+func   slow   +2.8        +16.9       +71.1         +25.9
+func   fast   +190.4      +2.5        +5.6          +10.6
+shift  slow   +708.8      +16.9       +71.1         +25.9
+shift  fast   +793.8      +2.5        +5.6          +10.6
+====== ====== =========== =========== ============= ===========
+
+The port path ``timestamp[22]`` that missed by 1.1 ps before the repair now
+meets, and every path into a slice meets hold.
+
+The project's own checks on the final top
+-----------------------------------------
+
+- ``make scan-flush-top``: PASS, 68 chains shift, 56,689 flops, longest
+  1,580 (667 s).
+- ``make targets``: the top's floorplan, SLVT share (10.2%) and supply
+  layers pass; the slice's SLVT share 2.9%; IR drop slice 0.768%, top
+  1.630%, together 2.398% (limit 3%).
+- ``make top-views``, then ``make top-bands``: no routing shape of the top
+  (556,451) on M6 in a band, and the top's LEF leaves M6 open in the 4 bands
+  (32.914 to 48.114, 51.282 to 66.482, 136.018 to 151.218 and 154.386 to
+  169.586 um): PASS.
+
+``runs/ltm_top_route.png`` is the layout picture of this database
+(``make top-route-picture``).

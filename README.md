@@ -7,7 +7,7 @@ above a per-class threshold into 128-bit postcards. The top (`ltm_top`) holds th
 time and decay distribution, an 8:1 postcard arbiter along a central spine and a packer onto a 512-bit AXI4-Stream
 export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![Routed top (run top-J): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
+![Routed top (run top-L): eight slices in two rows, the spine's wires between them and the head region at the east edge](runs/ltm_top_route.png)
 
 ## Status
 
@@ -21,19 +21,20 @@ The slice signs off: its last sign-off (run slice-D with the clock pin repair of
 on commit `c6e591f` with the outline goal and recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 28 groups
 passed, DRC, LVS, IR drop, both modes and all three corners among them.
 
-The top of record is run top-J (flow of commit `273d8da`, repair stage of `bd9adb0`, record
-`runs/top_third_run.rst`): the tree's leaves held to 16 sinks within 40 um, routed to 0 markers, and timing
-closed by threshold swaps alone, which change no wire (setup and slew on the data path, hold by clocking the
-capturing leaves of the `timestamp` inputs earlier). Its full sign-off (`build/signoff/top_J_final`) passes
-setup (+3.3 ps) and hold (+0.3 ps) in both modes at all three corners, clocks (clock slew included, which run
-top-I failed on 123 pins), electrical, IR drop, equivalence, gate-level simulation, LVS, routing, power and
-levels. It is not SIGNOFF PASS: DRC stays open on one item that is the sign-off tool's (M4 width markers on
-the lone via pads over the slices' memories, which have no layout, where the slice's own DRC on the same GDS
-stands in; tried again with signoff 1.6d on run top-J, 11,108 markers of the same kind), and no top run is
-recorded. Flat timing on run top-J (`runs/flat_timing.rst`) meets setup everywhere (+2.5 ps) and hold across
-the slices' edges (+9.5 ps), and misses hold by 2.0 ps at one port into slice 4 at the fast corner, which the
-top's sign-off on the slice's view passes. Each open item stands in `signoff/pending` with its figure and
-cause.
+The top of record is run top-L (flow of commit `c0950c2`, routed repair of `653e491` with the grid clean-up
+stage, record `runs/top_fourth_run.rst`): the top's repair keeps 35 ps (tree stage) and 28 ps (routed stages)
+of hold beyond the slice views' reading on its paths into the slices, which flat timing reads 22 to 24 ps
+worse than the views (`runs/flat_timing.rst`). Its full sign-off (`build/signoff/ltm_top`, signoff 1.6d) is
+SIGNOFF OPEN with 28 groups passed and none failed: setup +3.4 ps and hold +6.0 ps in both modes at all three
+corners, clocks, electrical, IR drop (1.63%), equivalence, gate-level simulation, LVS, routing, power and
+levels pass. Two items stay open, so the top is not signed off: DRC on M4 width markers (11,108, on the lone
+via pads over the slices' memories, which have no layout; an item of the sign-off tool, where the slice's own
+DRC on the same GDS stands in), and the record check, since the recorded top figures are an older run's and
+only a run that signs off is to be recorded. Flat timing on run top-L and the signed-off slice (`make
+flat-timing`) passes in func and shift at the slow and fast corners: setup +2.8 ps, hold +2.5 ps, +5.6 ps at
+the ports and +10.6 ps across the slices' edges. On the same database `make scan-flush-top` (68 chains),
+`make targets` (slice and top IR drop together 2.398%) and `make top-bands` pass. Each open item stands in
+`signoff/pending` with its figure and cause.
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with ten fault cases). Its physical ECO on the signed-off slice
@@ -54,8 +55,11 @@ timing (`runs/flat_timing.rst`); that took 530 hold buffers, brought the change 
 routing had not converged when stopped. That margin now lies in the top's repair, which keeps 35 ps (tree stage)
 and 28 ps (routed stages) beyond the views' hold reading on its paths into the slices (`flow/ltm_top/margins.tcl`,
 run top-L in `runs/top_fourth_run.rst`), and the slice's ECO (sixth form, commit `c0950c2`) only holds each input
-to the signed-off slice's hold slack less 1 ps. Neither the sixth form nor run top-L had reached sign-off when
-this was written, so the slice's ECO is not closed. The top's ECO (`make
+to the signed-off slice's hold slack less 1 ps. The sixth form (commit `653e491`, `runs/slice_eco.rst`) changes 2.74% of the slice's instances, within the 3%
+goal, and its sign-off passes 24 groups (DRC, LVS, IR drop, equivalence, gate-level simulation, frozen once a
+stale exception was removed) but fails setup by 92.7 ps (the same clock gate enable, now through a signed-off
+driver that the patch loads; the bank loop -32.4 ps), clock slew on three new registers placed away from their
+clock leaf, slew on 24 pins and hold by 1.8 ps, so the slice's ECO is not closed. The top's ECO (`make
 top-overflow-eco`, record `runs/top_eco.rst`) ran on the fourth form and run top-J: the slices' paths meet on
 the changed views, so the top is left unchanged; its sign-off passes 26 groups, timing among them, and fails on
 the changed slice (levels), the M4 width tool item, and the frozen check and 3% goal, which sign-off does not
@@ -84,19 +88,19 @@ all three corners.
 | slice bank loop at the slow corner | 60 ps kept for the ECO | +91.8 ps (sign-off's extraction) | slice-D, `80d39cc` |
 | slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with clock fix, `c704376` |
 | slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with clock fix, `c704376` |
-| slice bank loop after the overflow ECO | 0 ps (60 ps were kept) | +2.9 ps | slice ECO fourth form, `d22c02e` |
-| slice ECO sign-off | SIGNOFF PASS, 3% of instances | setup -25.9 ps on one endpoint, slew 33 pins, 3.036% changed; hold, frozen, DRC, LVS, IR pass | slice ECO fourth form, `d22c02e` |
+| slice bank loop after the overflow ECO | 0 ps (60 ps were kept) | -32.4 ps (fourth form: +2.9 ps) | slice ECO sixth form, `653e491`, final report's extraction |
+| slice ECO sign-off | SIGNOFF PASS, 3% of instances | 2.74% changed; setup -92.7 ps on 7 endpoints, hold -1.8 ps, clock slew on 3 pins, slew on 24 pins; DRC, LVS, IR, frozen pass | slice ECO sixth form, `653e491` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
-| top setup / hold, sign-off | 0 ps | +3.3 / +0.3 ps | top-J, flow of `273d8da`, repair of `bd9adb0` |
-| top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-J, flow of `273d8da` (the same in top-I) |
-| slice and top IR drop together | 3% | 2.40% (`make targets-ir`, run on top-I; top-J's top drop is the same) | slice-D with clock fix and top-I |
-| top DRC / LVS | pass | DRC open only on M4 width (tool item, 11,108 markers); LVS passes | top-J, flow of `273d8da`, repair of `bd9adb0` |
-| top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-J, flow of `273d8da`, repair of `bd9adb0` |
-| flat timing, func and shift, slow and fast | 0 ps | setup +2.5 ps; hold -2.0 ps at one port into slice 4 (fast), +9.5 ps across slice edges | top-J with slice-D, `make flat-timing` |
-| top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.25 mW | top-J, flow of `273d8da`, repair of `bd9adb0` |
-| scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-E and the slice after its clock fix |
+| top setup / hold, sign-off | 0 ps | +3.4 / +6.0 ps | top-L, flow of `c0950c2`, repair of `653e491` |
+| top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-L, flow of `c0950c2`, repair of `653e491` |
+| slice and top IR drop together | 3% | 2.398% (`make targets-ir`) | slice-D with clock fix and top-L |
+| top DRC / LVS | pass | DRC open only on M4 width (tool item, 11,108 markers); LVS passes | top-L, flow of `c0950c2`, repair of `653e491` |
+| top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-L, flow of `c0950c2`, repair of `653e491` |
+| flat timing, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.5 ps (ports +5.6, slice edges +10.6) | top-L with slice-D, `make flat-timing` |
+| top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.31 mW | top-L, flow of `c0950c2`, repair of `653e491` |
+| scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-L and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
 | coverage, lines and branches | 90% | slice 100 / 100%, top 99.8 / 99.8% | CI of `c704376` |
 | surviving mutants | each one tested or shown equivalent | 3 left, all equivalent (see Verification) | CI of `c704376` |
