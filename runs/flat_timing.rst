@@ -458,3 +458,16 @@ one miss, -1.1 ps at the fast corner in func and shift, is the top's own
 port path ``timestamp[22]`` into ``u_time_dist/timestamp[22]``, which the
 top's sign-off read at -0.2 ps on the same database and which the routed
 repair stage takes up (``runs/top_fourth_run.rst``).
+
+Run top-L's final databases: PASS
+---------------------------------
+
+``make flat-timing`` on run top-L's final database (after its routed repair
+and grid clean-up, commit ``653e491``) and the signed-off slice, each with
+its own sign-off extraction (``build/flat_timing``, 4 sessions in 2,179 s):
+**flat_timing PASS** in func and shift at the slow and fast corners. Setup
++2.8 ps (func slow), hold +2.5 ps (func and shift fast), +5.6 ps at the
+top's ports and +10.6 ps across the slices' edges; no net unannotated. The
+figures per mode and corner are in ``runs/top_fourth_run.rst``. Flat timing
+of the overflow ECO (``make flat-timing-eco``) was not run on the sixth form,
+whose slice does not sign off.
