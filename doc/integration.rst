@@ -78,11 +78,12 @@ die. ``make top-bands-fault`` shows it failing on copies with one M6 wire
 and one LEF obstruction in a band. An earlier routed top failed the
 check, because the power grid's M6 via stacks in the head region stood in
 all four bands between x = 737.9 and 760.2 um, where the band blockages
-ended at the last column. The blockages now span the whole block. Run
-top-J, whose database the overflow ECO keeps as it is, passes the check
-with the LEF that ``make handoff`` writes. None of its 554,591 routing
-shapes is on M6 in a band, and the LEF leaves the four bands of the table
-open.
+ended at the last column. The blockages now span the whole block. The
+changed top (run top-L with the overflow ECO's five threshold swaps)
+passes the check with the LEF of the hand-off run of 2026-12-25 (``make
+handoff``, which now runs the check itself; in that run it was run just
+after with the same command). None of its 556,451 routing shapes is on M6
+in a band, and the LEF leaves the four bands of the table open.
 
 Clocks and resets
 -----------------
@@ -105,9 +106,10 @@ Clocks and resets
 
 The two clocks have no phase relation, and the only crossings are in the
 register port. The block's clock trees start at the pins. In flat timing
-of the changed design (the ``make handoff`` run), ``clk`` reaches the
-top's registers 844.7 ps after its pin on average at the slow corner and
-558.9 ps at the fast corner, and ``reg_clk`` 136.9 and 83.4 ps. The
+of the changed design (the ``make handoff`` run of 2026-12-25), ``clk``
+reaches the top's registers 847.4 ps after its pin on average at the slow
+corner (791.2 to 903.6 ps) and 561.1 ps at the fast corner, and
+``reg_clk`` 137.0 and 83.5 ps. The
 Liberty views carry these delays in their arcs, with no source latency.
 
 Both resets are asynchronous and active low. ``rst_n`` resets the core
@@ -253,10 +255,11 @@ flip-flops, which have only an inverting output, so a chain of an odd
 number of flip-flops inverts its data and a chain of an even number does
 not.
 
-The table gives the chains of the changed design, from the scan shift
-check of the ``make handoff`` run (``make scan-flush-eco``), which shifted
-a pattern through all 68 chains of 56,921 flip-flops. Every slice has the
-same chains. Before the overflow ECO each slice chain held 817 or 818
+The table gives the chains of the changed design (the slice ECO's eighth
+form and the top's ECO), from the scan shift check of the ``make handoff``
+run of 2026-12-25 (``make scan-flush-eco``), which shifted a pattern
+through all 68 chains of 56,921 flip-flops. Every slice has the same
+chains. Before the overflow ECO each slice chain held 817 or 818
 flip-flops.
 
 .. list-table::
@@ -266,22 +269,26 @@ flip-flops.
      - part
      - flip-flops
      - polarity at ``scan_out``
-   * - ``8k``, ``8k+5``
+   * - ``8k``
      - slice ``k``
-     - 819
-     - inverted
-   * - ``8k+1``, ``8k+2``, ``8k+4``
-     - slice ``k``
-     - 823
-     - inverted
-   * - ``8k+3``, ``8k+7``
-     - slice ``k``
-     - 820
+     - 824
      - true
-   * - ``8k+6``
+   * - ``8k+1``
+     - slice ``k``
+     - 818
+     - true
+   * - ``8k+2``, ``8k+4``, ``8k+6``
      - slice ``k``
      - 822
      - true
+   * - ``8k+3``, ``8k+7``
+     - slice ``k``
+     - 821
+     - inverted
+   * - ``8k+5``
+     - slice ``k``
+     - 819
+     - inverted
    * - 64
      - west half of the spine
      - 1,244
@@ -393,13 +400,24 @@ Flat timing is packed whatever its verdict.
      - each file's source, the commit, the sign-off verdicts, and every file's SHA-256
 
 Sign-off extracts with the kit's one RC rule file, so the three SPEF files
-of a level hold the same extraction. The top's Liberty is timed on the
-flow's own extraction of the top, as ``make top-views`` does, and not on
-sign-off's.
+of a level hold the same extraction. The changed top's Liberty is timed on
+sign-off's extraction of the changed top at each corner (``make
+eco-top-views``; the flow's own extraction put the slices' clock pins
+250 ps early at the top), each corner in a session of its own.
 
 In the first run, on the slice ECO's fourth form and the top of run
 top-J, ``make handoff`` packed every file of the table and took 26
-minutes. Flat timing took 19 minutes of it, the scan shift check 6 and
-the top views, on 4 threads, 1. A run pointed at a top ECO folder that
-does not exist stopped before any work and named each missing file with
-the target that builds it.
+minutes. A run pointed at a top ECO folder that does not exist stopped
+before any work and named each missing file with the target that builds
+it.
+
+The hand-off of record ran end to end on 2026-12-25, on the slice ECO's
+eighth form and the top's ECO on run top-L (checkout at commit
+``9676fd4``, whose only uncommitted changes were text in
+``signoff/pending`` and a run record), in 67 minutes: the top views on 4
+threads, flat timing 44 minutes (PASS in func and shift at the slow and
+fast corners, setup +2.8 ps, hold +2.8 ps), the scan shift check 19
+minutes (PASS, 68 chains). It packed every file of the table, and its
+``README.txt`` gives the changed slice's sign-off as PASS and the changed
+top's as OPEN (DRC). The bands check of its top LEF against the changed
+top passed (see `M6 bands`_).

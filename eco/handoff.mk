@@ -87,6 +87,8 @@ HANDOFF_FILES = $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES)
 
 handoff: handoff-inputs
 	$(MAKE) eco-top-views
+# The changed top and its new LEF keep the M6 bands open (scripts/check_floorplan.py)
+	$(MAKE) top-bands TOP_BANDS_ODB=$(ECO_TOP_RESULTS)/6_final.odb TOP_BANDS_LEF=$(ECO_TOP_VIEWS_OUT)/ltm_top.lef
 
 # Flat timing goes with the hand-off whether it passes or not, since its summary gives the verdict. The old
 # summary is removed first, so that a run that stops early can't leave it to be packed.

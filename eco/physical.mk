@@ -2,9 +2,10 @@
 # then the signed-off top on the changed slice's views
 
 ECO_DONT_USE = '*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
-ECO_THREADS ?= 4
-# Detailed routing may take more threads on a machine that has them free.
-ECO_ROUTE_THREADS ?= $(ECO_THREADS)
+# Thread counts of the eighth form's layout, timing and slew stages (runs/slice_eco.rst). Detailed routing gives
+# another result on another count, and its guide order is not repeatable either (runs/release.rst).
+ECO_THREADS ?= 8
+ECO_ROUTE_THREADS ?= 12
 
 # Synthesis of the patched sources with the slice flow's settings, once mapped and once as generic gates
 ECO_SYNTH_DIR = $(BUILD)/eco_synth

@@ -291,3 +291,33 @@ file.
      - wires of top-L; LVS passes
      - 3,718.9
      - `top_eco.rst`
+   * - release runs
+     - ``ltm_slice``, ``ltm_slice_eco``, ``ltm_top_eco``, ``ltm_top``, ``9676fd4``
+     - ``signoff run --release`` on the databases of record: PASS for both slices (29 and 30 groups); ``ltm_top_eco`` FAIL on DRC alone (the M4.W.3 tool item, which a release can't leave open); ``ltm_top`` FAIL on the same DRC item alone
+     - +3.4 (top ECO, sign-off)
+     - 0
+     - +6.0 (top ECO, sign-off)
+     - 0
+     - top: M4.W.3, 11,108
+     - n/a
+     - `release.rst`
+   * - hand-off of record
+     - eighth form and the top ECO, ``9676fd4``
+     - ``make handoff`` end to end, 67 min: views, flat timing PASS (same figures), scan shift PASS (68 chains), every file packed with its SHA-256; bands check of the new LEF passes
+     - +2.8 (flat)
+     - 0
+     - +2.8 (flat)
+     - 0
+     - n/a
+     - n/a
+     - `release.rst`
+   * - slice ECO rebuilt
+     - slice ECO, ``9676fd4`` with thread defaults 8 and 12
+     - ``make slice-overflow-eco`` in a new build folder from the signed-off slice: same patch and placement, four nets' guides in another order, so detailed routing went another way (20,585 markers after the first iteration against 20,485; 0 after the eighth). Timing stage running
+     - ..
+     - ..
+     - ..
+     - 0
+     - 0 markers (layout stage)
+     - ..
+     - `release.rst`

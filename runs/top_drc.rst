@@ -134,6 +134,19 @@ Not checked
 We made no new top run and no full sign-off, and the deck ran on cut-outs
 only. The added resistance of the thinner V2 to V4 arrays was not run
 through the IR analysis, though the stacks feed only the top's own cells.
-Whether the command draws the SRAMs at the top when their LEF is named
-under their ``[[macro]]`` entries was not tried. LVS with the SRAM pins
-drawn was not run.
+LVS with the SRAM pins drawn was not run.
+
+SRAM LEF named at the top
+-------------------------
+
+Tried with signoff 1.6d on the top ECO's database: a copy of
+``signoff/ltm_top_eco.toml`` whose two SRAM ``[[macro]]`` entries also
+named the kit's LEF of each memory, run with ``--only drc`` into a folder
+of its own. The command wrote the same KLayout deck as the configuration's
+own sign-off run, and each of the 163 DRC windows that it had written when
+the run was stopped held the same bytes as the same window of that run
+(``cmp``: only the GDS time stamps in the header differ). The command does
+not draw the SRAMs inside the slices' cells at the top when their LEF is
+named, so the deck would report the same 11,108 markers; the run was
+stopped before the deck ran, and the copy of the configuration was not
+kept in the repository. The pending rows say so.

@@ -1,0 +1,121 @@
+Release runs, hand-off and a rebuild of the slice ECO
+=====================================================
+
+Runs of 2026-12-25 on the databases of record: the signed-off slice
+(slice-D with its clock pin repair), the top of run top-L, the slice ECO's
+eighth form and the top's ECO on it (commit ``9676fd4``; the runs'
+checkout also held the text changes of this record and of
+``signoff/pending``). signoff 1.6d throughout.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out
+build/signoff/NAME_release`` for each configuration. At a release nothing
+may be open, so a pending row no longer makes a failed item open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - groups
+     - time
+   * - ``ltm_slice``
+     - SIGNOFF PASS (release)
+     - 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 15 min
+   * - ``ltm_slice_eco``
+     - SIGNOFF PASS (release)
+     - 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 16 min
+   * - ``ltm_top_eco``
+     - SIGNOFF FAIL
+     - 30 passed; failed: drc (rule/M4.W.3, 11,108 markers, the pending
+       tool row); not applicable: antenna, rebuilt, faults
+     - 79 min (DRC 4,722 s, beside other runs)
+   * - ``ltm_top``
+     - SIGNOFF FAIL
+     - 29 passed; failed: drc (rule/M4.W.3, 11,108 markers, the pending
+       tool row); not applicable: frozen, antenna, rebuilt, faults
+     - 77 min (DRC 4,374 s, beside other runs)
+
+Both slices' record checks passed (19 and 20 figures within 2% of
+``runs/signoff.csv``), and so did the top ECO's (20) and the top's (19). The top
+ECO's release run read setup +3.4 ps, hold +6.0 ps and 799.27 mW, as its
+recorded sign-off did. Its DRC item is the one of ``runs/top_drc.rst``:
+every marker lies on a lone M4 pad of a slice's grid via over a memory's
+supply pin, where the kit's memories have no layout and the command draws
+their LEF pins only in the slice's own run. The same configuration with
+the memories' LEF named under their ``[[macro]]`` entries gave the same DRC
+windows (``runs/top_drc.rst``, SRAM LEF named at the top), so that is no
+way round it either.
+
+Hand-off
+--------
+
+``make handoff`` (checkout at ``9676fd4`` with the text changes above, 4
+threads for the views, 67 minutes in all beside the release runs): the
+changed top's LEF and Liberty, flat timing of the eight changed slices
+and the changed top (44 minutes, PASS: setup +2.8 ps and hold +2.8 ps,
+ports +4.8 / +5.6 ps, slice edges +50.0 / +11.8 ps, the same figures as
+the run of commit ``36fc2fe``), the scan shift check (19 minutes, PASS, 68
+chains, 56,921 flip-flops, longest 1,580), and every file of the
+hand-off table of the integration notes with its SHA-256. Its
+``README.txt`` gives the changed slice's sign-off as PASS and the changed
+top's as OPEN (drc). ``make top-bands`` on the changed top with the new
+LEF then passed: 556,451 routing shapes, none on M6 in a band, and the LEF
+leaves the four bands open. ``make handoff`` now runs that check itself,
+after the views; the run above had not.
+
+Rebuild of the slice ECO
+------------------------
+
+To see whether the committed scripts rebuild the eighth form, the slice
+ECO ran again from the signed-off slice in a build folder of its own:
+``make slice-overflow-eco BUILD=<new folder> ECO_SLICE_START=<signed-off
+slice> ECO_SLICE_PARASITICS=<its sign-off extraction> ECO_THREADS=8
+ECO_ROUTE_THREADS=12``, the thread counts of the eighth form's stages
+(``runs/slice_eco.rst``), which are now the make defaults.
+
+- Synthesis of the patched RTL and the netlist patch: the patch file is
+  the same, byte for byte, as the one that the eighth form was made from.
+- Layout stage (``eco/slice_eco.tcl``): the same log, and the same DEF
+  (placement, netlist and pins) as the eighth form's layout stage. The
+  two databases differ in 3,448 bytes: the global route guides of four
+  nets of the patch (``net13928`` to ``net13931``, the buffered
+  fan-outs of ``overflow_cell_*``) are written in another order. Sorted,
+  the 467,454 guides of both databases are the same.
+- Detailed routing of the layout stage: the same log up to track
+  assignment, which then reported 29,511 / 53,114 wires against 29,428 /
+  53,007, and the first iteration left 20,585 markers against 20,485.
+  From there the route is another one.
+
+The incremental global route therefore does not repeat its guide order
+from run to run, at the same thread count, and detailed routing follows
+that order. A rebuild of the ECO by ``make`` gives another layout than the
+eighth form of record, which stays the database of record. A fix would
+write every net's guides in one sorted order after ``global_route
+-end_incremental`` in each ECO stage; it is not made, since it can only be
+judged on a new form that is then signed off, and the eighth form was not
+made with it.
+
+The rebuilt layout stage routed to 0 markers in eight iterations
+(20,585, 3,405, 2,821, 172, 23, 8, 8 and 0; the eighth form's: 20,485,
+3,532, 2,935, 167, 31, 12, 6, 14 and 0). Its timing stage was running when
+this was written.
+
+make signoff from a clean checkout
+----------------------------------
+
+Not run as one command. From the logs of the runs of record, in series:
+the slice 2.6 hours from synthesis to its views, its sign-off 15 minutes;
+the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min) and
+about 1.5 hours of threshold swaps and routed repair, its sign-off 80
+minutes; the project's own checks about 1.5 hours (flat timing 40 to 45
+minutes, scan shift of the top 17 to 19); the slice ECO about 4 hours and
+its sign-off 15 minutes; the top ECO a few minutes and its sign-off 62 to
+80; flat timing and scan shift of the changed design about 65 minutes.
+That is about 17 hours, longer than a working session here, and a session
+that ends stops every run. The parts were run by their own targets instead
+(``runs/runs.rst``).

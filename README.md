@@ -57,10 +57,34 @@ groups passed and none failed: setup +3.4 ps, hold +6.0 ps, frozen (the five swa
 slice's PASS, the 3% goal, LVS, IR drop, equivalence and the rest; it is open only on the same DRC tool item
 (11,108 M4 width markers), so the changed top is not signed off. Its 18 figures are in `runs/signoff.csv`.
 `make scan-flush-eco` passes (68 chains, 56,921 flip-flops in the changed top; 8 chains of 6,569 in the
-changed slice). The hand-off was last run end to end on the fourth form and was not run again on this one;
-release 1.0 has not been run. The ECO's netlist patch calls z3, which the machine provides.
+changed slice). `make handoff` ran end to end on this form on 2026-12-25 (67 minutes; `doc/integration.rst`,
+Hand-off views): it packed every view, its flat timing and scan shift passed again with the same figures, and the
+changed top with its new LEF keeps the M6 bands open. The ECO's netlist patch calls z3, which the machine provides.
+
+**Release 1.0 is not reached.** `signoff run --release` (signoff 1.6d, 2026-12-25, on the databases above) gives
+SIGNOFF PASS for `ltm_slice` (29 groups) and `ltm_slice_eco` (30 groups), and SIGNOFF FAIL for `ltm_top_eco`
+and `ltm_top` (30 and 29 groups passed, failed only DRC: at a release nothing may be open, and the M4 width tool
+item is). `make signoff` has not been run as one command from a clean checkout: by the
+last runs' stage times it takes about 17 hours on this machine (Building and testing), more than a working
+session, so each level and each ECO was built and signed off by its own targets instead (`runs/release.rst`).
+What stays open, with its figure and cause, is under "Release 1.0" below.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
+
+## Release 1.0
+
+Release 1.0 is not reached, and nothing here is released. A 1.0 would hold the changed slice and top as `make
+handoff` packs them (GDS, LEF with the M6 bands open, Liberty and SPEF for each corner, netlists, SDC by mode, flat
+timing and scan chains, each file with its source and SHA-256; `doc/integration.rst`), from databases that `make
+signoff` rebuilds from this repository. Against that, on 2026-12-25:
+
+| item | state | figure and cause |
+| --- | --- | --- |
+| `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the databases of record |
+| `signoff run --release`, `ltm_top_eco` | FAIL on DRC alone | 11,108 M4.W.3 markers, all on the lone M4 pads of the slices' grid vias over their memories' supply pins; the kit's memories have no layout and the sign-off command draws their pins only in the slice's own run (`runs/top_drc.rst`). An item of the command (`tool:` row in `signoff/pending`); the slice's own DRC on the same GDS stands in |
+| `signoff run --release`, `ltm_top` | FAIL on DRC alone | the same DRC item, 11,108 markers |
+| one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target |
+| hand-off | packed | `make handoff` of 2026-12-25, in a checkout with uncommitted text changes only (`signoff/pending`, a run record) |
 
 ## Targets and measured results
 
@@ -139,11 +163,18 @@ On a new machine, from an empty `build/`, `make signoff-slice` (commit `c0950c2`
 pin repair and gave SIGNOFF PASS with every recorded figure the same (its `record` check passed; runs/runs.rst,
 row "slice-D rebuilt"); there its detailed routing took 70 minutes and a stubborn-tile pass of 40 GB.
 
-`build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11; runs repeat
-at a fixed thread count. In the last runs, stage by stage, the slice took about 45 minutes to GDS (30 of them in
-detailed routing) and 25 for its clock pin repair, the top about 90 minutes to GDS (64 in detailed routing), and sign-off
-8 minutes for the slice and 30 for the top. `make signoff` has not yet been run as one command from a clean
-checkout.
+`build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11, the
+slice ECO on 8 and its detailed routing on 12. The slice's flow repeated exactly at its thread counts ("slice-D
+rebuilt"); the slice ECO's layout stage did not: a second run wrote four of its patched nets' global route guides
+in another order, and detailed routing then went another way (`runs/release.rst`), so a rebuild of the ECO gives
+another layout than the eighth form of record. Stage times of the last runs of
+record, from their logs: the slice 2.6 hours from synthesis to its views (detailed routing 81 minutes, clock pin repair
+about 30), its sign-off 14 to 15 minutes; the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min), then
+its threshold swaps and routed repair about 1.5 hours, and its sign-off 80 minutes (DRC 59); flat timing 40 to 45
+minutes and the top's scan shift check 17 to 19; the slice ECO about 4 hours (`runs/release.rst`), its sign-off 14
+minutes; the top ECO's sign-off 62 to 80 minutes. `make signoff` runs these one after the other, about 17 hours, so it
+has not been run as one command from a clean checkout: a working session here is shorter. Each level, each ECO and
+each sign-off was run by its own target instead.
 
 ## Repository
 
