@@ -270,6 +270,15 @@ signoff-eco:
 	$(MAKE) signoff-top-eco
 	$(MAKE) flat-timing-eco
 	$(MAKE) scan-flush-eco
+	$(MAKE) targets-eco
+
+# The project's own targets on the changed slice and top (scripts/targets.mk), the IR drop of both levels
+# together from their ECO sign-off runs
+.PHONY: targets-eco
+targets-eco:
+	$(MAKE) targets TARGETS_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb TARGETS_SLICE_ODB=$(ECO_SLICE_RESULTS)/6_final.odb \
+	  TARGETS_IR_SLICE=$(ECO_SLICE_SIGNOFF) TARGETS_IR_TOP=$(ECO_TOP_DIR)/signoff \
+	  TARGETS_IR_NAMES='--slice-name ltm_slice_eco --top-name ltm_top_eco'
 
 # Every scan chain of the changed slice, alone and in the changed top, shifts a pattern through
 .PHONY: scan-flush-eco

@@ -68,6 +68,18 @@ LEF then passed: 556,451 routing shapes, none on M6 in a band, and the LEF
 leaves the four bands open. ``make handoff`` now runs that check itself,
 after the views; the run above had not.
 
+Own targets after the ECO
+-------------------------
+
+``make targets-eco`` (new; ``make signoff-eco`` now ends with it) runs
+``make targets`` on the changed databases and their ECO sign-off runs:
+the top's floorplan, SLVT share (2,545 of 24,894 cells, 10.2%) and supply
+layers are met, the changed slice has 1,512 SLVT cells of 49,967 (3.0%),
+and the IR drop of both levels together is 2.404% (slice ECO 0.770% on
+VDD, top ECO 1.634% on VDD; at most 3%). ``scripts/targets/ir_split.py``
+takes the two runs' configuration names as arguments for it; given the ECO
+runs under the default names it failed ("not a run of ltm_slice").
+
 Rebuild of the slice ECO
 ------------------------
 

@@ -19,8 +19,10 @@ targets-top:
 targets-slice:
 	$(TARGETS_OPENROAD) scripts/targets/slvt_share.py '$(TARGETS_SLICE_ODB)'
 
+TARGETS_IR_NAMES ?=
 targets-ir:
-	$(PYTHON) scripts/targets/ir_split.py --slice $(TARGETS_IR_SLICE)/report.json --top $(TARGETS_IR_TOP)/report.json
+	$(PYTHON) scripts/targets/ir_split.py --slice $(TARGETS_IR_SLICE)/report.json --top $(TARGETS_IR_TOP)/report.json \
+	  $(TARGETS_IR_NAMES)
 
 # Bad inputs
 # Each check runs on a broken copy of its input and must fail with the fault's own message.

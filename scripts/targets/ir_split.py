@@ -6,7 +6,6 @@ import json
 import sys
 
 TOTAL_PCT = 3.0
-LEVELS = ("ltm_slice", "ltm_top")
 
 
 def level_drop(level, path):
@@ -35,9 +34,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slice", required=True, help="report.json of the slice's whole run")
     parser.add_argument("--top", required=True, help="report.json of the top's whole run")
+    parser.add_argument("--slice-name", default="ltm_slice", help="the slice run's configuration name")
+    parser.add_argument("--top-name", default="ltm_top", help="the top run's configuration name")
     args = parser.parse_args()
 
-    drops = [level_drop(level, path) for level, path in zip(LEVELS, (args.slice, args.top))]
+    drops = [level_drop(level, path)
+             for level, path in ((args.slice_name, args.slice), (args.top_name, args.top))]
 
     # Shares add only when both runs took the same supply voltage.
     supplies = [millivolts / percent / 10 for percent, millivolts in drops if percent > 0]

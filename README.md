@@ -109,6 +109,7 @@ all three corners.
 | top ECO sign-off | SIGNOFF PASS | OPEN: 29 groups pass (setup +3.4, hold +6.0 ps), open only on the M4 width tool item; recorded | top ECO on the eighth form, `b9df73f` |
 | flat timing after the ECO, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.8 ps (ports +4.8 / +5.6, slice edges +50.0 / +11.8) | eighth form and the top ECO, `make flat-timing-eco` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
+| slice and top IR drop together, SLVT shares, top floorplan, after the ECO | 3%, 25% | 2.404% (slice ECO 0.770%, top ECO 1.634%); slice 3.0%, top 10.2% SLVT; floorplan and layers met | `make targets-eco` on the eighth form and the top ECO, 2026-12-25 |
 | slice power, sustained workload | no limit; the plan's estimate is about 36.5 mW | 97.8 mW | slice-D with clock fix, `c704376` |
 | top placed setup WNS, slow corner | -44 ps | +123.9 ps | top-A, `1615901` |
 | top setup / hold, sign-off | 0 ps | +3.4 / +6.0 ps | top-L, flow of `c0950c2`, repair of `653e491` |
@@ -149,7 +150,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make eco-slice-touchup` | setup repair of the routed ECO by threshold swaps alone, on sign-off's extraction; no wire changes (`eco/slice_touchup.tcl`, `eco/threshold_swap.tcl`) |
 | `make eco-slice-slew` | a buffer for the far loads of each net within 5 ps of the slew limit, only its nets routed again (`eco/slice_slew_fix.tcl`) |
 | `make top-overflow-eco` | the changed slice's views, and the top's ECO on them: threshold swaps alone where the slices' paths miss (`eco/top_eco.tcl`) |
-| `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing and scan shift on the changed levels |
+| `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
 | `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the project's own checks |
