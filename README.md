@@ -83,7 +83,8 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25:
 | `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the databases of record |
 | `signoff run --release`, `ltm_top_eco` | FAIL on DRC alone | 11,108 M4.W.3 markers, all on the lone M4 pads of the slices' grid vias over their memories' supply pins; the kit's memories have no layout and the sign-off command draws their pins only in the slice's own run (`runs/top_drc.rst`). An item of the command (`tool:` row in `signoff/pending`); the slice's own DRC on the same GDS stands in |
 | `signoff run --release`, `ltm_top` | FAIL on DRC alone | the same DRC item, 11,108 markers |
-| one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target |
+| one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
+| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit (`eco_rebuild` in `signoff/pending`) |
 | hand-off | packed | `make handoff` of 2026-12-25, in a checkout with uncommitted text changes only (`signoff/pending`, a run record) |
 
 ## Targets and measured results
