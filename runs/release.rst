@@ -106,11 +106,15 @@ ECO_ROUTE_THREADS=12``, the thread counts of the eighth form's stages
 The incremental global route therefore does not repeat its guide order
 from run to run, at the same thread count, and detailed routing follows
 that order. A rebuild of the ECO by ``make`` gives another layout than the
-eighth form of record, which stays the database of record. A fix would
-write every net's guides in one sorted order after ``global_route
--end_incremental`` in each ECO stage; it is not made, since it can only be
-judged on a new form that is then signed off, and the eighth form was not
-made with it.
+eighth form of record, which stays the database of record. A first try
+at a fix, in a scratch folder on both layout databases: a Tcl session
+destroyed each net's guides and created them again in one sorted order
+(layer, box, then their flags), keeping each guide's via layer and flags.
+Written out again, the two databases still listed the guides of
+``net13931`` and the three others in different orders, since the
+database lists a net's guides in an order of its own and not in the order
+of their creation. The cause is therefore not fixed, and the ECO's scripts
+are unchanged.
 
 The rebuilt layout stage routed to 0 markers in eight iterations
 (20,585, 3,405, 2,821, 172, 23, 8, 8 and 0; the eighth form's: 20,485,
