@@ -45,12 +45,13 @@ reason = "no slice register is wider than 24 bits; the interface specification s
 # A check of the outline may name another database (-D odb=...)
 [vars]
 odb = "build/ltm_slice_eco/results/asap7/ltm_slice/overflowfix/6_final.odb"
+gds = "build/ltm_slice_eco/results/asap7/ltm_slice/overflowfix/6_final.gds"
 
 # The ECO's synthesis of the patched RTL is the netlist that the final one is proved against.
 [files]
 synth = "build/eco_synth/results/asap7/ltm_slice/overflow/1_2_yosys.v"
 odb = "$odb"
-gds = "build/ltm_slice_eco/results/asap7/ltm_slice/overflowfix/6_final.gds"
+gds = "$gds"
 
 # The ECO starts from the signed-off slice and keeps its pins, outline and placement. Its own changes are the
 # exceptions: the tie cells that held each macro's spare bit low, which the halved flag now drives. (The
