@@ -81,8 +81,7 @@ all four bands between x = 737.9 and 760.2 um, where the band blockages
 ended at the last column. The blockages now span the whole block. The
 changed top (run top-L with the overflow ECO's five threshold swaps)
 passes the check with the LEF of the hand-off run of 2026-12-25 (``make
-handoff``, which now runs the check itself; in that run it was run just
-after with the same command). None of its 556,451 routing shapes is on M6
+handoff`` runs the check itself). None of its 556,451 routing shapes is on M6
 in a band, and the LEF leaves the four bands of the table open.
 
 Clocks and resets
@@ -412,12 +411,13 @@ before any work and named each missing file with the target that builds
 it.
 
 The hand-off of record ran end to end on 2026-12-25, on the slice ECO's
-eighth form and the top's ECO on run top-L (checkout at commit
-``9676fd4``, whose only uncommitted changes were text in
-``signoff/pending`` and a run record), in 67 minutes: the top views on 4
-threads, flat timing 44 minutes (PASS in func and shift at the slow and
-fast corners, setup +2.8 ps, hold +2.8 ps), the scan shift check 19
-minutes (PASS, 68 chains). It packed every file of the table, and its
-``README.txt`` gives the changed slice's sign-off as PASS and the changed
-top's as OPEN (DRC). The bands check of its top LEF against the changed
-top passed (see `M6 bands`_).
+eighth form and the top's ECO on run top-L, in a clean checkout at commit
+``242271f``, in 47 minutes: the top views on 4 threads, the bands check of
+the new top LEF against the changed top (PASS, see `M6 bands`_), flat
+timing (PASS in func and shift at the slow and fast corners, setup
++2.8 ps, hold +2.8 ps) and the scan shift check (PASS, 68 chains). It
+packed every file of the table, and its ``README.txt`` gives the changed
+slice's sign-off as PASS and the changed top's as OPEN (DRC). An earlier
+run that day, at ``9676fd4`` with uncommitted text changes and before the
+target ran the bands check, gave the same figures in 67 minutes beside
+other runs.

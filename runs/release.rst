@@ -3,8 +3,8 @@ Release runs, hand-off and a rebuild of the slice ECO
 
 Runs of 2026-12-25 on the databases of record: the signed-off slice
 (slice-D with its clock pin repair), the top of run top-L, the slice ECO's
-eighth form and the top's ECO on it (commit ``9676fd4``; the runs'
-checkout also held the text changes of this record and of
+eighth form and the top's ECO on it (commit ``9676fd4``; the release
+runs' checkout also held the text changes of this record and of
 ``signoff/pending``). signoff 1.6d throughout.
 
 Release runs
@@ -54,19 +54,25 @@ way round it either.
 Hand-off
 --------
 
-``make handoff`` (checkout at ``9676fd4`` with the text changes above, 4
-threads for the views, 67 minutes in all beside the release runs): the
+``make handoff`` ran twice. First at ``9676fd4`` with the text changes
+above (4 threads for the views, 67 minutes beside the release runs): the
 changed top's LEF and Liberty, flat timing of the eight changed slices
 and the changed top (44 minutes, PASS: setup +2.8 ps and hold +2.8 ps,
 ports +4.8 / +5.6 ps, slice edges +50.0 / +11.8 ps, the same figures as
 the run of commit ``36fc2fe``), the scan shift check (19 minutes, PASS, 68
 chains, 56,921 flip-flops, longest 1,580), and every file of the
-hand-off table of the integration notes with its SHA-256. Its
-``README.txt`` gives the changed slice's sign-off as PASS and the changed
-top's as OPEN (drc). ``make top-bands`` on the changed top with the new
-LEF then passed: 556,451 routing shapes, none on M6 in a band, and the LEF
-leaves the four bands open. ``make handoff`` now runs that check itself,
-after the views; the run above had not.
+hand-off table of the integration notes with its SHA-256. ``make
+top-bands`` on the changed top with the new LEF then passed: 556,451
+routing shapes, none on M6 in a band, and the LEF leaves the four bands
+open. The target now runs that check itself, after the views.
+
+Then in a clean clone at ``242271f`` whose ``build`` was the same folder
+(47 minutes): the bands check inside the target passed with the same
+figures, flat timing passed with the same table (the last 30 lines of its
+summary are the same as the first run's), the scan shift check passed (68
+chains), and its ``README.txt`` names commit ``242271f`` with no
+uncommitted changes, the changed slice's sign-off PASS and the changed
+top's OPEN (drc). This is the hand-off of record in ``build/handoff``.
 
 Own targets after the ECO
 -------------------------

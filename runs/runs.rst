@@ -303,7 +303,7 @@ file.
      - `release.rst`
    * - hand-off of record
      - eighth form and the top ECO, ``9676fd4``
-     - ``make handoff`` end to end, 67 min: views, flat timing PASS (same figures), scan shift PASS (68 chains), every file packed with its SHA-256; bands check of the new LEF passes
+     - ``make handoff`` end to end in a clean checkout at ``242271f``, 47 min: views, bands check of the new LEF PASS, flat timing PASS (same figures), scan shift PASS (68 chains), every file packed with its SHA-256 (a first run at ``9676fd4`` with text changes, 67 min, the same)
      - +2.8 (flat)
      - 0
      - +2.8 (flat)

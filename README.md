@@ -57,9 +57,9 @@ groups passed and none failed: setup +3.4 ps, hold +6.0 ps, frozen (the five swa
 slice's PASS, the 3% goal, LVS, IR drop, equivalence and the rest; it is open only on the same DRC tool item
 (11,108 M4 width markers), so the changed top is not signed off. Its 18 figures are in `runs/signoff.csv`.
 `make scan-flush-eco` passes (68 chains, 56,921 flip-flops in the changed top; 8 chains of 6,569 in the
-changed slice). `make handoff` ran end to end on this form on 2026-12-25 (67 minutes; `doc/integration.rst`,
-Hand-off views): it packed every view, its flat timing and scan shift passed again with the same figures, and the
-changed top with its new LEF keeps the M6 bands open. The ECO's netlist patch calls z3, which the machine provides.
+changed slice). `make handoff` ran end to end on this form on 2026-12-25 in a clean checkout at `242271f` (47
+minutes; `doc/integration.rst`, Hand-off views): it packed every view, its flat timing and scan shift passed again
+with the same figures, and the changed top with its new LEF keeps the M6 bands open. The ECO's netlist patch calls z3, which the machine provides.
 
 **Release 1.0 is not reached.** `signoff run --release` (signoff 1.6d, 2026-12-25, on the databases above) gives
 SIGNOFF PASS for `ltm_slice` (29 groups) and `ltm_slice_eco` (30 groups), and SIGNOFF FAIL for `ltm_top_eco`
@@ -85,7 +85,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25:
 | `signoff run --release`, `ltm_top` | FAIL on DRC alone | the same DRC item, 11,108 markers |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
 | rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit (`eco_rebuild` in `signoff/pending`) |
-| hand-off | packed | `make handoff` of 2026-12-25, in a checkout with uncommitted text changes only (`signoff/pending`, a run record) |
+| hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `242271f`, in `build/handoff` |
 
 ## Targets and measured results
 
