@@ -50,6 +50,14 @@ set nets [lsort -unique $nets]
 if {[llength $nets] > $::env(ECO_SLEW_MAX_NETS)} {
   error "slice_slew_fix: [llength $nets] nets over the limit, more than ECO_SLEW_MAX_NETS"
 }
+# With no net to repair the database stays as it is: the router, run on a design with nothing to route, still
+# destroys and routes again every net with a pin that it finds no access point for (a rebuild of the ECO
+# re-routed _03887_ and net5115 that way; runs/release.rst).
+if {![llength $nets]} {
+  puts "slice_slew_fix: no net to repair, the database is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
