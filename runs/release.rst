@@ -122,10 +122,57 @@ database lists a net's guides in an order of its own and not in the order
 of their creation. The cause is therefore not fixed, and the ECO's scripts
 are unchanged.
 
-The rebuilt layout stage routed to 0 markers in eight iterations
-(20,585, 3,405, 2,821, 172, 23, 8, 8 and 0; the eighth form's: 20,485,
-3,532, 2,935, 167, 31, 12, 6, 14 and 0). Its timing stage was running when
-this was written.
+The rebuild went on through the committed chain without a hand step
+(about 4 h 30 min to the slew stage, beside the other runs of the day):
+
+- Layout stage: routed to 0 markers in eight iterations (20,585, 3,405,
+  2,821, 172, 23, 8, 8 and 0; the eighth form's: 20,485, 3,532, 2,935, 167,
+  31, 12, 6, 14 and 0).
+- Timing stage: 31 threshold swaps and 3 resizes in place kept (eighth
+  form: 48 and 4), 50 cells added or resized and 9 moved by legalization
+  (47 and 8), 109 nets given new guides (107); hold -4.5 ps and -2.0 ps
+  left at ``rb_wdata[21]`` and ``[20]`` against the input targets;
+  detailed routing on the guides to 0 markers (20,857, 3,479, 2,931, 143,
+  13, 3, 3 and 0).
+- Touch-up on sign-off's extraction: setup -12.2 ps (eighth form
+  -15.1 ps), TNS -19.7 ps, 7 failing endpoints; two threshold swaps
+  (``place4638`` to ``BUFx5_ASAP7_75t_SL``, ``place4723`` to
+  ``BUFx3_ASAP7_75t_SL``), the four signal pins of the swapped cells kept
+  their wires; setup **+5.8 ps**, TNS 0 (eighth form +4.1 ps). Hold against
+  the input targets -3.0 ps at ``timestamp[44]`` before and after.
+- Slew stage: no pin within 5 ps of the limit, so no net to repair. The
+  stage still ran the router, which found no access point at pins of
+  ``_03887_`` (as in the eighth form) and ``net5115``, destroyed those two
+  nets' wires and routed them again: 141, 104, 100, 33 and 33 markers, then
+  27 for some 40 iterations, and its marker repair was running when this
+  was written. The stage now writes the database unchanged when there is
+  no net to repair (``eco/slice_slew_fix.tcl``; tried on this rebuild's
+  touched-up database in a folder of its own: "no net to repair, the
+  database is written unchanged", and the final report and GDS steps ran
+  on it).
+
+That stage was stopped there, since the committed stage no longer runs
+the router in that case. The rebuild's result under the committed chain
+is therefore its touched-up database passed through the slew stage's new
+path (the database written unchanged) and the final report and GDS steps,
+in a folder of its own.
+
+Sign-off of that rebuilt form (``signoff run signoff/ltm_slice_eco.toml
+-D odb=<rebuilt>/6_final.odb -D gds=<rebuilt>/6_final.gds``, with the
+signed-off slice as the frozen start, 12 minutes): **SIGNOFF PASS
+ltm_slice_eco, 30 groups passed** (not applicable: antenna, rebuilt,
+levels, faults): setup +5.79 ps and hold +2.36 ps (eighth form +3.97 and
++2.84 ps), 98.03 mW, 301,290 um of wire, the 3% goal at 2.0076% (eighth
+form 2.0387%), frozen, DRC, LVS, IR drop, equivalence and gate-level
+simulation, and its record check within 2% of the eighth form's figures
+in ``runs/signoff.csv``. The synthesis of the patched RTL was the same
+file in both build folders.
+
+So the committed scripts rebuild a slice ECO that signs off and matches
+the recorded figures within the record check's bounds, but not the
+eighth form's layout bit for bit. The top's ECO, flat timing and the
+hand-off were not run on the rebuilt form; the eighth form stays the
+slice ECO of record.
 
 make signoff from a clean checkout
 ----------------------------------

@@ -313,11 +313,11 @@ file.
      - `release.rst`
    * - slice ECO rebuilt
      - slice ECO, ``9676fd4`` with thread defaults 8 and 12
-     - ``make slice-overflow-eco`` in a new build folder from the signed-off slice: same patch and placement, four nets' guides in another order, so detailed routing went another way (20,585 markers after the first iteration against 20,485; 0 after the eighth). Timing stage running
-     - ..
-     - ..
-     - ..
+     - ``make slice-overflow-eco`` in a new build folder from the signed-off slice: same patch and placement, four nets' guides in another order, so detailed routing went another way (20,585 markers after the first iteration against 20,485; 0 after the eighth); timing stage 50 cells, touch-up 2 swaps, slew stage with nothing to repair (written unchanged by the new path). Its sign-off: SIGNOFF PASS, 30 groups, 2.0076% changed, record within bounds
+     - +5.8 (sign-off)
      - 0
-     - 0 markers (layout stage)
-     - ..
+     - +2.4 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 6,546.9
      - `release.rst`

@@ -84,7 +84,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25:
 | `signoff run --release`, `ltm_top_eco` | FAIL on DRC alone | 11,108 M4.W.3 markers, all on the lone M4 pads of the slices' grid vias over their memories' supply pins; the kit's memories have no layout and the sign-off command draws their pins only in the slice's own run (`runs/top_drc.rst`). An item of the command (`tool:` row in `signoff/pending`); the slice's own DRC on the same GDS stands in |
 | `signoff run --release`, `ltm_top` | FAIL on DRC alone | the same DRC item, 11,108 markers |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
-| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit (`eco_rebuild` in `signoff/pending`) |
+| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit; the rebuild of 2026-12-25 signs off (SIGNOFF PASS, 30 groups, setup +5.8 ps, hold +2.4 ps, 2.01% changed, record within bounds; `eco_rebuild` in `signoff/pending`) |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `242271f`, in `build/handoff` |
 
 ## Targets and measured results
@@ -169,7 +169,8 @@ row "slice-D rebuilt"); there its detailed routing took 70 minutes and a stubbor
 slice ECO on 8 and its detailed routing on 12. The slice's flow repeated exactly at its thread counts ("slice-D
 rebuilt"); the slice ECO's layout stage did not: a second run wrote four of its patched nets' global route guides
 in another order, and detailed routing then went another way (`runs/release.rst`), so a rebuild of the ECO gives
-another layout than the eighth form of record. Stage times of the last runs of
+another layout than the eighth form of record; that rebuild, through the committed stages (the slew stage's new
+path run apart, `runs/release.rst`), signed off (SIGNOFF PASS, setup +5.8 ps, 2.01% changed). Stage times of the last runs of
 record, from their logs: the slice 2.6 hours from synthesis to its views (detailed routing 81 minutes, clock pin repair
 about 30), its sign-off 14 to 15 minutes; the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min), then
 its threshold swaps and routed repair about 1.5 hours, and its sign-off 80 minutes (DRC 59); flat timing 40 to 45
