@@ -48,8 +48,8 @@ every marker lies on a lone M4 pad of a slice's grid via over a memory's
 supply pin, where the kit's memories have no layout and the command draws
 their LEF pins only in the slice's own run. The same configuration with
 the memories' LEF named under their ``[[macro]]`` entries gave the same DRC
-windows (``runs/top_drc.rst``, SRAM LEF named at the top), so that is no
-way round it either.
+windows (``runs/top_drc.rst``, SRAM LEF named at the top), so naming them
+does not change the item.
 
 Hand-off
 --------
