@@ -19,6 +19,16 @@ to 67 end on the east edge, and chain 64 on the west edge at the spine.
 Inside the block, signals use M1 to M7. The power grid is on M7, M8 and
 M9.
 
+The slices' histogram memories and quantile tables are the kit's
+``fakeram7_128x64`` and ``fakeregfile_128x64``, whose GDS cells are
+empty. Each slice's grid lands on their M4 supply rails through M4-M5
+vias, and the M4 under each of these vias is drawn as a 0.504 x 0.096 um
+pad along the rail, inside the rail's pin shape
+(``flow/ltm_slice/supply_pads.tcl``). With the memory cells empty, as in
+the hand-off GDS, these pads pass the deck's M4 width rules on their own;
+once a memory layout with its rails is merged, the M4 there is the rail's,
+unchanged.
+
 Supply
 ------
 

@@ -161,6 +161,16 @@ eco-slice-slew:
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_MAX_NETS=$(ECO_SLEW_MAX_NETS) \
 	  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(call ECO_FIX_RUN,slice_slew_fix,eco/slice_slew_fix.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
+	$(MAKE) eco-slice-supply-pads
+
+# The memory supply pads of the signed-off slice (flow/ltm_slice/supply_pads.tcl) on the slew stage's result,
+# then the final report and GDS. The ECO starts from a slice that has them, so the stage finds them present;
+# on a slice ECO built from a start without them, it adds them.
+.PHONY: eco-slice-supply-pads
+eco-slice-supply-pads:
+	test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb
+	SUPPLY_PADS_START=$(abspath $(ECO_SLICE_RESULTS)/6_1_fill.odb) \
+	  $(call ECO_FIX_RUN,supply_pads,flow/ltm_slice/supply_pads.tcl)
 	$(ECO_FIX_ORFS) do-6_report do-gds
 
 # Instances changed against the signed-off slice, and the bank loop's slack before and after at the slow
@@ -245,6 +255,12 @@ top-overflow-eco: eco-slice-views
 	    $(ECO_TOP_ORFS) run RUN_LOG_NAME_STEM=top_eco_$$phase RUN_SCRIPT=$(abspath eco/top_eco.tcl) || exit 1; \
 	done
 	$(ECO_TOP_ORFS) do-6_report do-gds
+
+# The changed top's GDS merged again with the changed slice's GDS, after a slice change that leaves its views as
+# they were (the memory supply pads)
+.PHONY: top-eco-gds
+top-eco-gds:
+	$(ECO_TOP_ORFS) do-gds
 
 # Sign-off of the changed slice, in the folder that the changed top's configuration reads it from
 .PHONY: signoff-slice-eco signoff-top-eco

@@ -9,10 +9,10 @@ ltm_slice,core_area_um2,15776.6
 ltm_slice,die_area_um2,16356.2
 ltm_slice,excepted_endpoints,0
 ltm_slice,exceptions,2
-ltm_slice,hold_slack_ns,0.007284
+ltm_slice,hold_slack_ns,0.007285
 ltm_slice,period_ns,0.888
-ltm_slice,power_mw,97.7876
-ltm_slice,setup_slack_ns,0.004308
+ltm_slice,power_mw,97.7877
+ltm_slice,setup_slack_ns,0.004231
 ltm_slice,synth_cells,40218
 ltm_slice,timed_endpoints,27844
 ltm_slice,wire_length_um,286407
@@ -29,8 +29,8 @@ ltm_slice_eco,excepted_endpoints,0
 ltm_slice_eco,exceptions,2
 ltm_slice_eco,hold_slack_ns,0.002844
 ltm_slice_eco,period_ns,0.888
-ltm_slice_eco,power_mw,98.0328
-ltm_slice_eco,setup_slack_ns,0.003973
+ltm_slice_eco,power_mw,98.0329
+ltm_slice_eco,setup_slack_ns,0.003968
 ltm_slice_eco,synth_cells,40328
 ltm_slice_eco,timed_endpoints,27976
 ltm_slice_eco,wire_length_um,301428

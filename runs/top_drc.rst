@@ -150,3 +150,51 @@ not draw the SRAMs inside the slices' cells at the top when their LEF is
 named, so the deck would report the same 11,108 markers; the run was
 stopped before the deck ran, and the copy of the configuration was not
 kept in the repository. The pending rows say so.
+
+Memory supply pads drawn to stand alone
+---------------------------------------
+
+Runs of 2026-12-25 with signoff 1.6d. The M4.W.3 markers are fixed in the
+slice's layout: each M4 pad of the macro grid's M4-M5 vias over a memory's
+supply rail gets, on the same supply net, an M4 rectangle of 0.504 x 0.096 um
+along the rail (``flow/ltm_slice/supply_pads.tcl``). At 504 nm the shape is
+longer than the 481 nm below which the rule judges the width of a shape's
+ends, so it passes alone. It lies inside the rail's pin shape: it keeps the
+pad's outer edge on the side of the nearer rail end and grows towards the
+rail's middle (the pads nearest a rail end are 164 nm from it, centre to
+end), so it comes no nearer the memory's signal pins at the rail ends than
+the pad did, and against a drawn memory the merged M4 is the rail as
+before. Neighbouring pads on a rail stand 1.08 um apart, so the shapes do
+not meet. The stage adds only what is missing. It stops with an error if
+it finds no memory supply rail, no via on one, or a rail too short for the
+shape; vias that land on no memory rail (the cells' grid) are left alone.
+
+It runs after the slice's clock pin repair (``make slice-supply-pads``,
+inside ``make slice-clock-fix``) and after the slice ECO's slew stage
+(``make eco-slice-supply-pads``, inside ``make eco-slice-slew``), each
+followed by the final report and GDS. On the databases of record it added
+6,500 pads in each (760 rails, 6,500 vias on them), and a second run on its
+own result added none. The ECO starts from the slice's final database, so a
+rebuild carries the pads through it and the ECO's stage finds them present.
+The tops' databases do not change: ``make top-gds`` and ``make top-eco-gds``
+merge their GDS again with the slices' new GDS.
+
+What it changes, measured on the signed-off slice:
+
+- The slice's LEF view, written again from the padded database, is the same
+  file; its netlist is the same.
+- The final report's extraction differs on 278 of the slice's nets, by at
+  most +0.30 fF (coupling to the new shapes), and the Liberty views move by
+  about 0.05 ps an arc. The slice's sign-off setup went from +4.31 to
+  +4.23 ps; hold stayed +7.28 ps.
+- The kit's deck, cut to its M4 rules (lines 1 to 130 and 381 to 395 of
+  ``asap7.lydrc``) and run on the whole slice GDS in its own deep mode: M4.S.3
+  71, M4.S.4 45 and M4.S.5 2,894 in both; M4.W.3 2 before and 0 after.
+  (The deck in deep mode reports far fewer of these pads than sign-off's flat
+  windows do, which found about 1,390 in each slice.)
+- Sign-off's own deck (``deck.drc`` of the top's release run) on a flat
+  30 x 26 um cut-out of the merged top GDS at (575, 30) to (605, 56), which
+  holds window 282, the window with the most markers (464): M4.W.3 960
+  before and 0 after; V4.M4.EN.1 16 before and 8 after; every other rule
+  the same count. That deck's other rules there are the cut-out's own edges
+  and the rules that sign-off does not judge.

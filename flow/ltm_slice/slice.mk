@@ -55,11 +55,20 @@ slice-clock-fix: slice-final
 	CLOCK_FIX_START=$(abspath $(SLICE_RESULTS)/6_final.odb) \
 	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=clock_fix \
 	  RUN_SCRIPT=$(abspath flow/ltm_slice/clock_fix.tcl)
+	$(MAKE) slice-supply-pads
+
+# Memory supply pads (supply_pads.tcl) on the clock pin repair's database, then its final report and GDS. The
+# stage adds only what is missing, so it may run again on its own result.
+.PHONY: slice-supply-pads
+slice-supply-pads:
+	test -f $(SLICE_CLOCK_FIX_RESULTS)/6_1_fill.odb
+	SUPPLY_PADS_START=$(abspath $(SLICE_CLOCK_FIX_RESULTS)/6_1_fill.odb) \
+	  $(SLICE_CLOCK_FIX_ORFS) run RUN_LOG_NAME_STEM=supply_pads RUN_SCRIPT=$(abspath flow/ltm_slice/supply_pads.tcl)
 	$(SLICE_CLOCK_FIX_ORFS) do-6_report do-gds
 
 # CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
 SLICE_CI_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
-SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-early
+SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-early slice-ci-pads
 
 .PHONY: slice-ci slice-ci-place slice-ci-checks $(SLICE_CI_CHECKS)
 slice-ci: slice-ci-place
@@ -77,6 +86,26 @@ slice-ci-func slice-ci-shift: slice-ci-%:
 slice-ci-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_CI_ODB) --config flow/ltm_slice/config.mk \
 	  --outline flow/ltm_slice/outline.mk
+
+# The memory supply pad stage on the placed database: it adds a pad under each of the 6,500 vias on the
+# memories' rails, a second run on its result adds none, and on the database before the power grid, whose
+# memory supply pins have no net, it stops with an error.
+SLICE_CI_PADS = $(SLICE_DIR)/ci_pads
+slice-ci-pads:
+	rm -rf $(SLICE_CI_PADS)
+	mkdir -p $(SLICE_CI_PADS)/first $(SLICE_CI_PADS)/second $(SLICE_CI_PADS)/bad
+	SUPPLY_PADS_START=$(abspath $(SLICE_CI_ODB)) RESULTS_DIR=$(abspath $(SLICE_CI_PADS)/first) \
+	  openroad -no_splash -exit flow/ltm_slice/supply_pads.tcl > $(SLICE_CI_PADS)/first.log 2>&1
+	SUPPLY_PADS_START=$(abspath $(SLICE_CI_PADS)/first/6_1_fill.odb) RESULTS_DIR=$(abspath $(SLICE_CI_PADS)/second) \
+	  openroad -no_splash -exit flow/ltm_slice/supply_pads.tcl > $(SLICE_CI_PADS)/second.log 2>&1
+	grep -x 'supply_pads: 760 memory supply rails, 6500 vias on them, 6500 pads added, 0 already present' \
+	  $(SLICE_CI_PADS)/first.log
+	grep -x 'supply_pads: 760 memory supply rails, 6500 vias on them, 0 pads added, 6500 already present' \
+	  $(SLICE_CI_PADS)/second.log
+	! SUPPLY_PADS_START=$(abspath $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb) RESULTS_DIR=$(abspath $(SLICE_CI_PADS)/bad) \
+	  openroad -no_splash -exit flow/ltm_slice/supply_pads.tcl > $(SLICE_CI_PADS)/bad.log 2>&1
+	grep -q 'supply_pads: .* has no net' $(SLICE_CI_PADS)/bad.log
+	test ! -f $(SLICE_CI_PADS)/bad/6_1_fill.odb
 
 slice-ci-early:
 	signoff run signoff/ltm_slice.toml --early $(SLICE_CI_ODB) --out $(BUILD)/signoff/slice_early

@@ -140,3 +140,9 @@ top-insertion:
 	    $(TOP_ORFS) run RUN_LOG_NAME_STEM=insertion_$$corner RUN_SCRIPT=$(abspath scripts/clock/insertion.tcl) \
 	    || exit 1; \
 	done
+
+# The top's GDS merged again with the slice's GDS, after a slice change that leaves its views as they were
+# (the memory supply pads of flow/ltm_slice/supply_pads.tcl)
+.PHONY: top-gds
+top-gds:
+	$(TOP_ORFS) FLOW_VARIANT=timingfix do-gds
