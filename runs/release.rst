@@ -188,3 +188,30 @@ its sign-off 15 minutes; the top ECO a few minutes and its sign-off 62 to
 That is about 17 hours, longer than a working session here, and a session
 that ends stops every run. The parts were run by their own targets instead
 (``runs/runs.rst``).
+
+Release runs with the memory supply pads
+----------------------------------------
+
+Runs of 2026-12-25 after the memory supply pads (``runs/top_drc.rst``,
+"Memory supply pads drawn to stand alone"; code of commit ``01011e6``),
+signoff 1.6d. The four sign-off runs with ``--record`` are in that record.
+The command refuses ``--release`` and ``--record`` in one run ("CI and
+releases compare figures with the record; write it in a run of your
+own"), so the release runs came after the recording runs, each in a folder
+of its own, ``build/signoff/NAME_release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - groups
+     - time
+   * - ``ltm_slice``
+     - SIGNOFF PASS (release)
+     - 29 passed; record within bounds
+     - 55 min on 2 threads beside the tops' runs
+   * - ``ltm_slice_eco``
+     - SIGNOFF PASS (release)
+     - 30 passed; record within bounds
+     - 55 min on 2 threads beside the tops' runs

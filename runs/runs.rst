@@ -321,3 +321,13 @@ file.
      - DRC and LVS pass
      - 6,546.9
      - `release.rst`
+   * - memory supply pads
+     - slice, slice ECO, both tops; code of ``01011e6``
+     - ``make slice-supply-pads`` and ``make eco-slice-supply-pads`` (6,500 pads each), ``make top-gds`` and ``make top-eco-gds``; sign-off of all four with ``--record``: SIGNOFF PASS (28, 29, 29 and 30 groups), no M4.W.3 marker at either top; ``--release`` PASS for both slices
+     - +3.4 (top, sign-off)
+     - 0
+     - +6.0 (top, sign-off)
+     - 0
+     - DRC and LVS pass at both levels
+     - n/a
+     - `top_drc.rst`

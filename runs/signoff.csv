@@ -46,7 +46,7 @@ ltm_top,exceptions,12
 ltm_top,hold_slack_ns,0.005962
 ltm_top,max_delays_ns,0.888
 ltm_top,period_ns,0.888
-ltm_top,power_mw,797.309
+ltm_top,power_mw,797.31
 ltm_top,setup_slack_ns,0.003424
 ltm_top,synth_cells,13473
 ltm_top,timed_endpoints,22986
@@ -64,7 +64,7 @@ ltm_top_eco,exceptions,12
 ltm_top_eco,hold_slack_ns,0.005961
 ltm_top_eco,max_delays_ns,0.888
 ltm_top_eco,period_ns,0.888
-ltm_top_eco,power_mw,799.271
+ltm_top_eco,power_mw,799.272
 ltm_top_eco,setup_slack_ns,0.003424
 ltm_top_eco,synth_cells,13473
 ltm_top_eco,timed_endpoints,22986

@@ -121,7 +121,9 @@ its histogram macros:
      - 122
 
 No width of a slice pin, a top wire or a grid strap changes these pads,
-and the slice needs no change. The markers come from judging empty SRAM
+and the slice needs no change. (This conclusion was later revised: the
+section "Memory supply pads drawn to stand alone" below fixes the markers
+in the slice's layout, by drawing the pads long enough to pass alone.) The markers come from judging empty SRAM
 cells at the top, where the sign-off command does not take them as the
 black boxes that it takes them for in the slice's own run. The rule's row
 in ``signoff/pending`` is to give this cause as a fault of the command,
@@ -198,3 +200,45 @@ What it changes, measured on the signed-off slice:
   before and 0 after; V4.M4.EN.1 16 before and 8 after; every other rule
   the same count. That deck's other rules there are the cut-out's own edges
   and the rules that sign-off does not judge.
+
+Sign-off of all four configurations on the padded GDS, each with
+``--record`` in its usual folder (code of commit ``01011e6``, signoff 1.6d,
+run side by side on 6 and 7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - DRC
+     - setup / hold (ps)
+   * - ``ltm_slice``
+     - SIGNOFF PASS, 28 groups
+     - pass (36 of 180 windows)
+     - +4.23 / +7.29
+   * - ``ltm_slice_eco``
+     - SIGNOFF PASS, 29 groups
+     - pass
+     - +3.97 / +2.84
+   * - ``ltm_top``
+     - SIGNOFF PASS, 29 groups (104 min)
+     - pass: 324 of 1,617 windows, no M4.W.3 marker
+     - +3.42 / +5.96
+   * - ``ltm_top_eco``
+     - SIGNOFF PASS, 30 groups (109 min)
+     - pass: 324 of 1,617 windows, no M4.W.3 marker
+     - +3.42 / +5.96
+
+The tops' DRC drew the same 324 windows as the release runs before the
+pads; of the 55 windows that then held M4.W.3 markers (11,108 in all),
+none holds one now. Both tops' DRC notes said that nothing failed under
+their pending M4.W.3 rows, which are therefore removed. Sign-off's DRC
+judges a draw of windows (``--seed`` draws others); the pads are added at
+every one of the 6,500 vias in each slice, and no other draw was run.
+
+``make slice-ci-pads`` (in CI's slice stream) runs the stage on the placed
+slice, again on its result, and on the database before the power grid,
+whose memory supply pins have no net and where the stage must stop. It
+was seen to fail once on a bad input: given a placed database that already
+had the pads as its start, the first run reported 0 pads added and the
+target failed.

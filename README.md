@@ -11,81 +11,76 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-The design is **not signed off**. Both levels are built from this repository by `make`: the slice runs from RTL
-to GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is
-declared: from here an RTL change needs a reason from a report, a review or a failing test. The slice outline at
-freeze is 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting utilization, and it is a goal of the slice's
-limits.
+**Both levels sign off on their databases of record, before and after the overflow ECO.** With signoff 1.6d on
+2026-12-25, `signoff run` gives SIGNOFF PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`, and
+`signoff run --release` passes on `ltm_slice` and `ltm_slice_eco` (`runs/release.rst`, "Release runs with the memory
+supply pads"). Release 1.0 is not declared: one `make signoff` from a clean checkout has not been run (about 17 hours
+of stages in series, more than a working session), and a rebuild of the slice ECO by `make` gives another layout than
+its form of record (see Release 1.0). Both levels are built from this repository by `make`: the slice runs from RTL to
+GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is declared:
+from here an RTL change needs a reason from a report, a review or a failing test. The slice outline at freeze is
+179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting utilization, and it is a goal of the slice's limits.
 
-The slice signs off: its last sign-off (run slice-D with the clock pin repair of `make slice-clock-fix`, run again
-on commit `c6e591f` with the outline goal and recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 28 groups
-passed, DRC, LVS, IR drop, both modes and all three corners among them.
+The slice of record is run slice-D with the clock pin repair of `make slice-clock-fix` and the memory supply pads of
+`make slice-supply-pads` (`flow/ltm_slice/supply_pads.tcl`): the M4 under each of the slice grid's 6,500 vias on the
+memories' supply rails is drawn 0.504 um long, inside the rail's pin shape, so that it passes the deck's M4.W.3 width
+rule where the kit's memories have no layout, as at the top (`runs/top_drc.rst`, "Memory supply pads drawn to stand
+alone"). Its sign-off with `--record` (`build/signoff/ltm_slice`) gives SIGNOFF PASS with 28 groups passed, DRC, LVS,
+IR drop, both modes and all three corners among them: setup +4.2 ps, hold +7.3 ps.
 
 The top of record is run top-L (flow of commit `c0950c2`, routed repair of `653e491` with the grid clean-up
-stage, record `runs/top_fourth_run.rst`): the top's repair keeps 35 ps (tree stage) and 28 ps (routed stages)
-of hold beyond the slice views' reading on its paths into the slices, which flat timing reads 22 to 24 ps
-worse than the views (`runs/flat_timing.rst`). Its full sign-off (`build/signoff/ltm_top`, signoff 1.6d) is
-SIGNOFF OPEN with 28 groups passed and none failed: setup +3.4 ps and hold +6.0 ps in both modes at all three
-corners, clocks, electrical, IR drop (1.63%), equivalence, gate-level simulation, LVS, routing, power and
-levels pass. One item stays open, so the top is not signed off: DRC on M4 width markers (11,108, on the lone
-via pads over the slices' memories, which have no layout; an item of the sign-off tool, where the slice's own
-DRC on the same GDS stands in). Its figures are recorded: a full run with `--record`
-(`build/signoff/ltm_top_record`, the same 28 groups passed, DRC open on the same markers) wrote them to
-`runs/signoff.csv`, and `signoff run signoff/ltm_top.toml --only slack,record` then passes record. Flat timing on run top-L and the signed-off slice (`make
-flat-timing`) passes in func and shift at the slow and fast corners: setup +2.8 ps, hold +2.5 ps, +5.6 ps at
-the ports and +10.6 ps across the slices' edges. On the same database `make scan-flush-top` (68 chains),
-`make targets` (slice and top IR drop together 2.398%) and `make top-bands` pass. Each open item stands in
-`signoff/pending` with its figure and cause.
+stage, record `runs/top_fourth_run.rst`), its GDS merged again with the padded slice's (`make top-gds`): the top's
+repair keeps 35 ps (tree stage) and 28 ps (routed stages) of hold beyond the slice views' reading on its paths into
+the slices, which flat timing reads 22 to 24 ps worse than the views (`runs/flat_timing.rst`). Its full sign-off
+with `--record` (`build/signoff/ltm_top`, 104 minutes beside other runs) is **SIGNOFF PASS** with 29 groups
+passed: setup +3.4 ps and hold +6.0 ps in both modes at all three corners, DRC (324 of the die's 1,617 windows, as
+sign-off draws them; no M4.W.3 marker), clocks, electrical, IR drop (1.63%), equivalence, gate-level simulation,
+LVS, routing, power, mutants and levels. Flat timing on run top-L and the signed-off slice (`make flat-timing`)
+passes in func and shift at the slow and fast corners: setup +2.8 ps, hold +2.5 ps, +5.6 ps at the ports and +10.6
+ps across the slices' edges. On the same database `make scan-flush-top` (68 chains), `make targets` (slice and top
+IR drop together 2.398%) and `make top-bands` pass. Each open item stands in `signoff/pending` with its figure and
+cause.
 
 The overflow ECO of the bank loop is specified, reviewed, patched in `eco/` and tested on a patched copy (bench
 runs at both levels, a proof of the new rule with ten fault cases). Its physical ECO on the signed-off slice
 (`make slice-overflow-eco`, record `runs/slice_eco.rst`) patches the netlist from a synthesis of the patched RTL,
 places and routes the new cells on the signed-off guides, repairs timing against sign-off's extraction, then
 repairs setup by threshold swaps alone (no wire changes) and slew by one buffer on the one net over the limit.
-The slice ECO of record is its eighth form (commit `b9df73f`): **SIGNOFF PASS for `ltm_slice_eco`** (29 groups,
-recorded in `runs/signoff.csv`), 2.04% of the slice's instances changed (goal 3%), setup +4.0 ps, hold +2.8 ps,
-the bank loop +4.1 ps at the slow corner (+91.8 ps before the ECO, 60 ps kept for it). Its timing stage no longer
-puts a hold buffer on every input (the seventh form, also signed off, took 150 that the rule did not need, which
-cost the top's paths into the slices 21.2 ps of setup). The top's ECO (`make top-overflow-eco`, record
-`runs/top_eco.rst`) times run top-L on the changed slice's views and repairs by threshold swaps alone, so that
-no cell moves and no wire changes: 5 of the top's HB delay cells on ports into the slices became SLVT, and the
-slices' paths went from -14.4 to +11.3 ps (0.02% of the top's instances changed). Flat timing across the eight
-changed slices and the changed top (`make flat-timing-eco`, `runs/top_eco.rst`) passes in func and shift at the
-slow and fast corners: setup +2.8 ps, hold +2.8 ps, +4.8 / +5.6 ps at the ports and +50.0 / +11.8 ps across the
-slices' edges. The top ECO's sign-off (`signoff/ltm_top_eco.toml`, with `--record`, 62 minutes) is SIGNOFF OPEN with 29
-groups passed and none failed: setup +3.4 ps, hold +6.0 ps, frozen (the five swaps), levels on the changed
-slice's PASS, the 3% goal, LVS, IR drop, equivalence and the rest; it is open only on the same DRC tool item
-(11,108 M4 width markers), so the changed top is not signed off. Its 18 figures are in `runs/signoff.csv`.
-`make scan-flush-eco` passes (68 chains, 56,921 flip-flops in the changed top; 8 chains of 6,569 in the
-changed slice). `make handoff` ran end to end on this form on 2026-12-25 in a clean checkout at `242271f` (47
-minutes; `doc/integration.rst`, Hand-off views): it packed every view, its flat timing and scan shift passed again
-with the same figures, and the changed top with its new LEF keeps the M6 bands open. The ECO's netlist patch calls z3, which the machine provides.
-
-**Release 1.0 is not reached.** `signoff run --release` (signoff 1.6d, 2026-12-25, on the databases above) gives
-SIGNOFF PASS for `ltm_slice` (29 groups) and `ltm_slice_eco` (30 groups), and SIGNOFF FAIL for `ltm_top_eco`
-and `ltm_top` (30 and 29 groups passed, failed only DRC: at a release nothing may be open, and the M4 width tool
-item is). `make signoff` has not been run as one command from a clean checkout: by the
-last runs' stage times it takes about 17 hours on this machine (Building and testing), more than a working
-session, so each level and each ECO was built and signed off by its own targets instead (`runs/release.rst`).
-What stays open, with its figure and cause, is under "Release 1.0" below.
+The slice ECO of record is its eighth form (commit `b9df73f`) with the memory supply pads
+(`make eco-slice-supply-pads`): **SIGNOFF PASS for `ltm_slice_eco`** (29 groups, recorded in `runs/signoff.csv`),
+2.04% of the slice's instances changed (goal 3%), setup +4.0 ps, hold +2.8 ps, the bank loop +4.1 ps at the slow
+corner (+91.8 ps before the ECO, 60 ps kept for it). Its timing stage no longer puts a hold buffer on every input
+(the seventh form, also signed off, took 150 that the rule did not need, which cost the top's paths into the slices
+21.2 ps of setup). The top's ECO (`make top-overflow-eco`, record `runs/top_eco.rst`) times run top-L on the changed
+slice's views and repairs by threshold swaps alone, so that no cell moves and no wire changes: 5 of the top's HB
+delay cells on ports into the slices became SLVT, and the slices' paths went from -14.4 to +11.3 ps (0.02% of the
+top's instances changed). Flat timing across the eight changed slices and the changed top (`make flat-timing-eco`,
+`runs/top_eco.rst`) passes in func and shift at the slow and fast corners: setup +2.8 ps, hold +2.8 ps, +4.8 / +5.6
+ps at the ports and +50.0 / +11.8 ps across the slices' edges. The top ECO's sign-off (`signoff/ltm_top_eco.toml`,
+with `--record`, its GDS merged again with the padded changed slice's by `make top-eco-gds`) is **SIGNOFF PASS**
+with 30 groups passed: setup +3.4 ps, hold +6.0 ps, DRC, frozen (the five swaps), levels on the changed slice's
+PASS, the 3% goal, LVS, IR drop, equivalence and the rest. `make scan-flush-eco` passes (68 chains, 56,921
+flip-flops in the changed top; 8 chains of 6,569 in the changed slice). `make handoff` packs the changed slice and
+top (`doc/integration.rst`, Hand-off views); its run of record is named under Release 1.0. The ECO's netlist patch
+calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
 
 ## Release 1.0
 
-Release 1.0 is not reached, and nothing here is released. A 1.0 would hold the changed slice and top as `make
+Release 1.0 is not declared, and nothing here is released. A 1.0 holds the changed slice and top as `make
 handoff` packs them (GDS, LEF with the M6 bands open, Liberty and SPEF for each corner, netlists, SDC by mode, flat
 timing and scan chains, each file with its source and SHA-256; `doc/integration.rst`), from databases that `make
-signoff` rebuilds from this repository. Against that, on 2026-12-25:
+signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/release.rst`):
 
 | item | state | figure and cause |
 | --- | --- | --- |
-| `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the databases of record |
-| `signoff run --release`, `ltm_top_eco` | FAIL on DRC alone | 11,108 M4.W.3 markers, all on the lone M4 pads of the slices' grid vias over their memories' supply pins; the kit's memories have no layout and the sign-off command draws their pins only in the slice's own run (`runs/top_drc.rst`). An item of the command (`tool:` row in `signoff/pending`); the slice's own DRC on the same GDS stands in |
-| `signoff run --release`, `ltm_top` | FAIL on DRC alone | the same DRC item, 11,108 markers |
+| `signoff run`, all four configurations | SIGNOFF PASS | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
+| `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the same databases |
+| `signoff run --release`, `ltm_top` and `ltm_top_eco` | not yet run on these databases | the last release runs (before the pads) failed on DRC alone, on the 11,108 M4.W.3 markers that the pads remove |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
-| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit; the rebuild of 2026-12-25 signs off (SIGNOFF PASS, 30 groups, setup +5.8 ps, hold +2.4 ps, 2.01% changed, record within bounds; `eco_rebuild` in `signoff/pending`) |
-| hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `242271f`, in `build/handoff` |
+| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit; the rebuild of 2026-12-25 (before the pads) signs off (SIGNOFF PASS, 30 groups, setup +5.8 ps, hold +2.4 ps, 2.01% changed, record within bounds; `eco_rebuild` in `signoff/pending`) |
+| hand-off | to be packed again | the hand-off of record in `build/handoff` (clean checkout at `242271f`) holds the GDS from before the pads |
 
 ## Targets and measured results
 
@@ -100,14 +95,14 @@ all three corners.
 | imbalance run (random queues) | reported apart | 3.64 updates a clock, 9.1% dropped | slice bench, CI of `c704376` |
 | `COLLISION_DEPTH`, nearest 24,000 cells a slice | 4 to 16 | 4 (40,218 cells; 41,901 at 16) | synth-d4/d8/d16, `e4b1cb7` |
 | slice outline at 52% starting utilization | 2:1 | 179.226 x 91.26 um, 51.8% at global placement | slice-D, `80d39cc` |
-| slice setup / hold, sign-off | 0 ps | +4.3 / +7.3 ps | slice-D with clock fix, `c704376` |
+| slice setup / hold, sign-off | 0 ps | +4.2 / +7.3 ps | slice-D with clock fix and memory supply pads, code of `01011e6` |
 | slice bank loop at the slow corner | 60 ps kept for the ECO | +91.8 ps (sign-off's extraction) | slice-D, `80d39cc` |
 | slice IR drop | 1% | 0.77% (5.4 mV) | slice-D with clock fix, `c704376` |
-| slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS) | slice-D with clock fix, `c704376` |
+| slice DRC, LVS, clocks, electrical | pass | pass (SIGNOFF PASS, and `--release` PASS) | slice-D with clock fix and memory supply pads, code of `01011e6` |
 | slice bank loop after the overflow ECO | 0 ps (60 ps were kept) | +4.1 ps (seventh form: +2.4 ps) | slice ECO eighth form, `b9df73f`, final report's extraction |
-| slice ECO sign-off | SIGNOFF PASS, 3% of instances | SIGNOFF PASS (29 groups), recorded; 2.04% changed; setup +4.0 ps, hold +2.8 ps | slice ECO eighth form, `b9df73f` |
+| slice ECO sign-off | SIGNOFF PASS, 3% of instances | SIGNOFF PASS (29 groups; `--release` PASS, 30), recorded; 2.04% changed; setup +4.0 ps, hold +2.8 ps | slice ECO eighth form, `b9df73f`, with memory supply pads, code of `01011e6` |
 | top ECO | the top changed only where timing needs it | 5 threshold swaps (0.02%), slices' paths +11.3 ps on the changed views | top ECO on the eighth form, `b9df73f` |
-| top ECO sign-off | SIGNOFF PASS | OPEN: 29 groups pass (setup +3.4, hold +6.0 ps), open only on the M4 width tool item; recorded | top ECO on the eighth form, `b9df73f` |
+| top ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (30 groups; setup +3.4, hold +6.0 ps, DRC clean of M4.W.3), recorded | top ECO on the eighth form, `b9df73f`, GDS with the padded slice, code of `01011e6` |
 | flat timing after the ECO, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.8 ps (ports +4.8 / +5.6, slice edges +50.0 / +11.8) | eighth form and the top ECO, `make flat-timing-eco` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice and top IR drop together, SLVT shares, top floorplan, after the ECO | 3%, 25% | 2.404% (slice ECO 0.770%, top ECO 1.634%); slice 3.0%, top 10.2% SLVT; floorplan and layers met | `make targets-eco` on the eighth form and the top ECO, 2026-12-25 |
@@ -116,7 +111,7 @@ all three corners.
 | top setup / hold, sign-off | 0 ps | +3.4 / +6.0 ps | top-L, flow of `c0950c2`, repair of `653e491` |
 | top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-L, flow of `c0950c2`, repair of `653e491` |
 | slice and top IR drop together | 3% | 2.398% (`make targets-ir`) | slice-D with clock fix and top-L |
-| top DRC / LVS | pass | DRC open only on M4 width (tool item, 11,108 markers); LVS passes | top-L, flow of `c0950c2`, repair of `653e491` |
+| top DRC / LVS | pass | pass (SIGNOFF PASS, 29 groups; before the memory supply pads DRC held 11,108 M4.W.3 markers) | top-L, flow of `c0950c2`, repair of `653e491`, GDS with the padded slice, code of `01011e6` |
 | top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-L, flow of `c0950c2`, repair of `653e491` |
 | flat timing, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.5 ps (ports +5.6, slice edges +10.6) | top-L with slice-D, `make flat-timing` |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.31 mW | top-L, flow of `c0950c2`, repair of `653e491` |
@@ -131,8 +126,8 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs, in three parallel streams, the slice through global placement with the floorplan and constraint checks and
-`signoff run --early`, then the top's synthesis and early sign-off on views of that placed slice; each level's bench,
+It runs, in three parallel streams, the slice through global placement with the floorplan and constraint checks,
+`signoff run --early` and the memory supply pad stage with its bad input, then the top's synthesis and early sign-off on views of that placed slice; each level's bench,
 goals, coverage and mutants under `signoff run --only`; and the four-state reset check, the reference model's self-test
 the check that the committed test cases match their generator, and the slice counter proof. Other targets:
 
@@ -141,6 +136,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make bench-slice`, `make bench-top` | a level's bench under sign-off |
 | `make slice-place`, `make slice-route`, `make slice-final` | the slice flow to a stage |
 | `make slice-clock-fix` | the clock pin repair on the routed slice, whose result is the slice's final database |
+| `make slice-supply-pads` | the memory supply pads on the clock pin repair's database, then its final report and GDS (`flow/ltm_slice/supply_pads.tcl`; part of `make slice-clock-fix`) |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
 | `make top-timing-fix` | timing repair on the routed top against sign-off's extraction: threshold swaps that change no wire first (setup, slew, and hold by faster leaf buffers), then, only if sign-off's slack or electrical group fails on their result, a repair that places and routes cells; its result is the top's final database |
@@ -150,6 +146,8 @@ the check that the committed test cases match their generator, and the slice cou
 | `make slice-overflow-eco` | the overflow ECO on the signed-off slice: synthesis of the patched RTL, netlist patch, placement, routing, timing repair, touch-up, slew repair and its report (`eco/physical.mk`) |
 | `make eco-slice-touchup` | setup repair of the routed ECO by threshold swaps alone, on sign-off's extraction; no wire changes (`eco/slice_touchup.tcl`, `eco/threshold_swap.tcl`) |
 | `make eco-slice-slew` | a buffer for the far loads of each net within 5 ps of the slew limit, only its nets routed again (`eco/slice_slew_fix.tcl`) |
+| `make eco-slice-supply-pads` | the memory supply pads on the slice ECO's slew stage result, then its final report and GDS (part of `make eco-slice-slew`) |
+| `make top-gds`, `make top-eco-gds` | the top's or the changed top's GDS merged again with the slice's current GDS, after a slice change that leaves its views as they were |
 | `make top-overflow-eco` | the changed slice's views, and the top's ECO on them: threshold swaps alone where the slices' paths miss (`eco/top_eco.tcl`) |
 | `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
