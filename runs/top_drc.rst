@@ -236,6 +236,24 @@ their pending M4.W.3 rows, which are therefore removed. Sign-off's DRC
 judges a draw of windows (``--seed`` draws others); the pads are added at
 every one of the 6,500 vias in each slice, and no other draw was run.
 
+Excerpt of the top's run (``build/signoff/ltm_top``)::
+
+  PASS  drc          3 of 3 items passed, 6159 s
+          note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+          note: 507178 markers lie in 19 rules that stock blocks break too, and are not judged
+          note: nothing fails under the pending row ltm_top:drc:rule/M4.W.3 in signoff 1.6d: remove the row if its fault is mended
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS ltm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. figure:: ltm_slice_supply_pads.png
+
+   The slice's GDS at (169, 59.5) to (175, 63.5) um, over a memory whose cell
+   is empty: M4 filled blue, V4 red, M5 straps outlined green. Left, before
+   the stage: each M4 pad is only the via's 0.216 um enclosure, hidden under
+   its cuts. Right, after it: each pad is 0.504 um long along its rail.
+   Drawn with KLayout from both GDS files.
+
 ``make slice-ci-pads`` (in CI's slice stream) runs the stage on the placed
 slice, again on its result, and on the database before the power grid,
 whose memory supply pins have no net and where the stage must stop. It
