@@ -252,7 +252,9 @@ Excerpt of the top's run (``build/signoff/ltm_top``)::
    is empty: M4 filled blue, V4 red, M5 straps outlined green. Left, before
    the stage: each M4 pad is only the via's 0.216 um enclosure, hidden under
    its cuts. Right, after it: each pad is 0.504 um long along its rail.
-   Drawn with KLayout from both GDS files.
+   Drawn by ``scripts/gds_picture.py`` from both GDS files (the one before
+   the stage from a copy kept aside, since the flow now writes the slice's GDS
+   with the pads).
 
 ``make slice-ci-pads`` (in CI's slice stream) runs the stage on the placed
 slice, again on its result, and on the database before the power grid,
