@@ -125,7 +125,15 @@ foreach inst $removed {
   }
   odb::dbInst_destroy $inst
 }
-foreach net [lsort -unique $emptied] {
+# By name, not by object handle: a handle sorts by its address, which differs from run to run, and the order in
+# which nets are destroyed decides the ids that the nets made later take, and with them the order in which the
+# detailed router takes the nets.
+set emptied_names {}
+foreach net $emptied {
+  lappend emptied_names [$net getName]
+}
+foreach name [lsort -unique $emptied_names] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }

@@ -215,3 +215,52 @@ of its own, ``build/signoff/NAME_release``.
      - SIGNOFF PASS (release)
      - 30 passed; record within bounds
      - 55 min on 2 threads beside the tops' runs
+
+Cause of the slice ECO's rebuild difference
+-------------------------------------------
+
+Runs of 2026-12-25 of the ECO's layout stage alone (``eco/slice_eco.tcl``,
+through ORFS's ``run`` target, each in a scratch folder of its own) from
+the signed-off slice before the memory supply pads and the inputs of the
+rebuild above (the same patch and start extraction). Compared: each
+net's id and name in the stage's database (``5_eco_place.odb``) and the
+file's MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - threads
+     - runs
+     - result
+   * - as committed before
+     - 2
+     - 6
+     - the same database each time; net ids and names as the eighth form's
+   * - as committed before
+     - 8
+     - 2
+     - the same database twice; net ids and names as the rebuild's, so 8
+       nets (``net13924`` to ``net13931``) other than the eighth form's
+   * - with the fix
+     - 2 and 8
+     - 2 each
+     - the same database, byte for byte, at both thread counts
+
+The eight nets are made by the stage's repair after the patch, and take
+the ids that the nets destroyed just before left free, in the order in
+which they were destroyed. The stage destroyed the nets that the removed
+cells left empty in the order of ``lsort -unique`` on their Tcl object
+handles. A handle holds the object's address (in byte order, so the sort
+key is its lowest byte), and addresses move with the thread count and with
+what else the process allocated. So the nets took other ids, the detailed
+router took them in another order, and the route differed: the guide order
+noted above was this net order, since a database lists guides net by net.
+The fix sorts those nets by name. With it, the layout stage's database no
+longer depends on the thread count.
+
+The eighth form of record was made by the script before the fix, so
+``make slice-overflow-eco`` now builds another form, and that form's
+routing, repair and sign-off have not been run. The eighth form stays the
+form of record, and ``eco_rebuild`` stays in ``signoff/pending`` until a
+form built by the fixed script is signed off.

@@ -331,3 +331,13 @@ file.
      - DRC and LVS pass at both levels
      - n/a
      - `top_drc.rst`
+   * - slice ECO layout stage, determinism
+     - slice ECO layout stage, scripts before and after the net order fix
+     - ``eco/slice_eco.tcl`` alone, 12 runs in scratch folders: before the fix, 6 runs at 2 threads gave the eighth form's net ids and 2 at 8 threads the rebuild's; after it, 2 and 8 threads gave the same database byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release.rst`

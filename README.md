@@ -79,7 +79,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the same databases |
 | `signoff run --release`, `ltm_top` and `ltm_top_eco` | not yet run on these databases | the last release runs (before the pads) failed on DRC alone, on the 11,108 M4.W.3 markers that the pads remove |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
-| rebuild of the slice ECO by `make` | another layout | the incremental global route writes four patched nets' guides in another order from run to run, and detailed routing follows that order, so the eighth form of record is not rebuilt bit for bit; the rebuild of 2026-12-25 (before the pads) signs off (SIGNOFF PASS, 30 groups, setup +5.8 ps, hold +2.4 ps, 2.01% changed, record within bounds; `eco_rebuild` in `signoff/pending`) |
+| rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
 | hand-off | to be packed again | the hand-off of record in `build/handoff` (clean checkout at `242271f`) holds the GDS from before the pads |
 
 ## Targets and measured results
@@ -165,10 +165,7 @@ row "slice-D rebuilt"); there its detailed routing took 70 minutes and a stubbor
 
 `build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11, the
 slice ECO on 8 and its detailed routing on 12. The slice's flow repeated exactly at its thread counts ("slice-D
-rebuilt"); the slice ECO's layout stage did not: a second run wrote four of its patched nets' global route guides
-in another order, and detailed routing then went another way (`runs/release.rst`), so a rebuild of the ECO gives
-another layout than the eighth form of record; that rebuild, through the committed stages (the slew stage's new
-path run apart, `runs/release.rst`), signed off (SIGNOFF PASS, setup +5.8 ps, 2.01% changed). Stage times of the last runs of
+rebuilt"); the slice ECO's layout stage did not: it destroyed the nets that the patch emptied in the order of their object handles' addresses, so eight nets made after them took other ids at another thread count, and detailed routing went another way (`runs/release.rst`). A rebuild so made signed off (SIGNOFF PASS, setup +5.8 ps, 2.01% changed). The stage now sorts those nets by name, and its database is then the same at 2 and 8 threads; the eighth form of record was made before that fix, and a form built by the fixed script has not been run through the later stages. Stage times of the last runs of
 record, from their logs: the slice 2.6 hours from synthesis to its views (detailed routing 81 minutes, clock pin repair
 about 30), its sign-off 14 to 15 minutes; the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min), then
 its threshold swaps and routed repair about 1.5 hours, and its sign-off 80 minutes (DRC 59); flat timing 40 to 45
