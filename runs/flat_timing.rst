@@ -471,3 +471,23 @@ top's ports and +10.6 ps across the slices' edges; no net unannotated. The
 figures per mode and corner are in ``runs/top_fourth_run.rst``. Flat timing
 of the overflow ECO (``make flat-timing-eco``) was not run on the sixth form,
 whose slice does not sign off.
+
+After the memory supply pads
+----------------------------
+
+``make flat-timing`` of 2026-12-25 on run top-L and the signed-off slice
+with its memory supply pads (``runs/top_drc.rst``), each level on its new
+sign-off extraction, 2 jobs beside other runs (2,337 s): PASS. The figures
+moved by at most 0.1 ps from the run before the pads (hold +2.5 to +2.4 ps).
+Clock means for the port budgets as before (clk 847.4 / 561.2 ps, reg_clk
+137.0 / 83.5 ps at slow / fast)::
+
+                             setup (ps)                          hold (ps)
+  mode   corner    worst       TNS    ports   edges     worst       TNS    ports   edges  unannotated
+  func   slow        2.8       0.0      3.9    52.2      16.9       0.0     71.1    26.0            0
+  func   fast      190.4       0.0    190.4   421.8       2.4       0.0      5.6    10.6            0
+  shift  slow      708.8       0.0    790.5  9164.2      16.9       0.0     71.1    26.0            0
+  shift  fast      793.8       0.0    838.9  9533.8       2.4       0.0      5.6    10.6            0
+
+``make targets`` on the same databases passed: slice and top IR drop
+together 2.398% (top 1.630%).

@@ -35,9 +35,9 @@ the slices, which flat timing reads 22 to 24 ps worse than the views (`runs/flat
 with `--record` (`build/signoff/ltm_top`, 104 minutes beside other runs) is **SIGNOFF PASS** with 29 groups
 passed: setup +3.4 ps and hold +6.0 ps in both modes at all three corners, DRC (324 of the die's 1,617 windows, as
 sign-off draws them; no M4.W.3 marker), clocks, electrical, IR drop (1.63%), equivalence, gate-level simulation,
-LVS, routing, power, mutants and levels. Flat timing on run top-L and the signed-off slice (`make flat-timing`)
-passes in func and shift at the slow and fast corners: setup +2.8 ps, hold +2.5 ps, +5.6 ps at the ports and +10.6
-ps across the slices' edges. On the same database `make scan-flush-top` (68 chains), `make targets` (slice and top
+LVS, routing, power, mutants and levels. Flat timing on run top-L and the signed-off slice with its pads (`make
+flat-timing`, on both new sign-off extractions, 2026-12-25) passes in func and shift at the slow and fast corners:
+setup +2.8 ps, hold +2.4 ps (+2.5 before the pads), +5.6 ps at the ports and +10.6 ps across the slices' edges. On the same database `make scan-flush-top` (68 chains), `make targets` (slice and top
 IR drop together 2.398%) and `make top-bands` pass. Each open item stands in `signoff/pending` with its figure and
 cause.
 
@@ -113,7 +113,7 @@ all three corners.
 | slice and top IR drop together | 3% | 2.398% (`make targets-ir`) | slice-D with clock fix and top-L |
 | top DRC / LVS | pass | pass (SIGNOFF PASS, 29 groups; before the memory supply pads DRC held 11,108 M4.W.3 markers) | top-L, flow of `c0950c2`, repair of `653e491`, GDS with the padded slice, code of `01011e6` |
 | top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-L, flow of `c0950c2`, repair of `653e491` |
-| flat timing, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.5 ps (ports +5.6, slice edges +10.6) | top-L with slice-D, `make flat-timing` |
+| flat timing, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.4 ps (ports +5.6, slice edges +10.6) | top-L with slice-D and its memory supply pads, `make flat-timing`, 2026-12-25 |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.31 mW | top-L, flow of `c0950c2`, repair of `653e491` |
 | scan chains | 8 a slice, 4 at the top | 68 chains flush, longest 1,580 flops | `make scan-flush-top` on top-L and the slice after its clock fix |
 | four-state reset | no unknown control output | pass | `make reset-x`, CI of `c704376` |
