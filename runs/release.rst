@@ -264,3 +264,19 @@ The eighth form of record was made by the script before the fix, so
 routing, repair and sign-off have not been run. The eighth form stays the
 form of record, and ``eco_rebuild`` stays in ``signoff/pending`` until a
 form built by the fixed script is signed off.
+
+Hand-off with the memory supply pads
+------------------------------------
+
+``make handoff NUM_CORES=4`` in a clean clone at ``2d3e55b`` whose
+``build`` was the folder of record, 61 minutes beside the tops' release
+runs: the changed top's views, the bands check (556,451 routing shapes,
+none on M6 in a band; the new LEF leaves the four bands open), flat timing
+of the eight changed slices and the changed top on both new sign-off
+extractions (PASS: setup +2.8 ps, hold +2.8 ps, ports +4.8 / +5.6 ps, slice
+edges +50.0 / +11.8 ps, the same figures as before the pads), the scan
+shift check (PASS, 68 chains, 56,921 flip-flops, longest 1,580; the
+changed slice 8 chains of 6,569), and every file of the hand-off table
+with its SHA-256. Its ``README.txt`` names commit ``2d3e55b`` and both
+ECO sign-offs' PASS. This is the hand-off of record in ``build/handoff``;
+it holds the GDS with the pads.

@@ -341,3 +341,13 @@ file.
      - n/a
      - n/a
      - `release.rst`
+   * - hand-off with the pads
+     - eighth form and the top ECO with the padded slice, ``2d3e55b``
+     - ``make handoff`` end to end in a clean checkout, 61 min: both ECO sign-offs PASS, bands check PASS, flat timing PASS (same figures), scan shift PASS (68 chains)
+     - +2.8 (flat)
+     - 0
+     - +2.8 (flat)
+     - 0
+     - n/a
+     - n/a
+     - `release.rst`

@@ -61,7 +61,8 @@ with `--record`, its GDS merged again with the padded changed slice's by `make t
 with 30 groups passed: setup +3.4 ps, hold +6.0 ps, DRC, frozen (the five swaps), levels on the changed slice's
 PASS, the 3% goal, LVS, IR drop, equivalence and the rest. `make scan-flush-eco` passes (68 chains, 56,921
 flip-flops in the changed top; 8 chains of 6,569 in the changed slice). `make handoff` packs the changed slice and
-top (`doc/integration.rst`, Hand-off views); its run of record is named under Release 1.0. The ECO's netlist patch
+top (`doc/integration.rst`, Hand-off views); it ran end to end in a clean checkout at `2d3e55b` on 2026-12-25 (61
+minutes), and that run is the hand-off of record in `build/handoff`. The ECO's netlist patch
 calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
@@ -80,7 +81,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | `signoff run --release`, `ltm_top` and `ltm_top_eco` | not yet run on these databases | the last release runs (before the pads) failed on DRC alone, on the 11,108 M4.W.3 markers that the pads remove |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
 | rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
-| hand-off | to be packed again | the hand-off of record in `build/handoff` (clean checkout at `242271f`) holds the GDS from before the pads |
+| hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
 ## Targets and measured results
 
