@@ -368,10 +368,10 @@ its eight chains (see `Test`_).
 
 The changed slice signs off: ``signoff/ltm_slice_eco.toml`` gives SIGNOFF
 PASS on the ECO's eighth form, with 2.04% of the slice's instances
-changed. The top is not signed off, before or after the ECO, while its
-DRC holds the M4 width markers on the slices' memory pads (an item of the
-sign-off tool, listed in ``signoff/pending``). The README gives the
-changed top's sign-off and flat timing as far as they have run.
+changed. The top signs off before and after the ECO
+(``signoff/ltm_top.toml`` and ``signoff/ltm_top_eco.toml``, SIGNOFF PASS),
+with the slices' memory supply pads drawn to stand alone (Placement and
+routing). The README gives the figures of each run and what stays open.
 
 Hand-off views
 --------------
