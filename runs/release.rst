@@ -215,6 +215,21 @@ of its own, ``build/signoff/NAME_release``.
      - SIGNOFF PASS (release)
      - 30 passed; record within bounds
      - 55 min on 2 threads beside the tops' runs
+   * - ``ltm_top``
+     - SIGNOFF PASS (release)
+     - 30 passed; record within bounds; DRC on the same 324 windows,
+       no M4.W.3 marker
+     - about 113 min on 6 threads beside other runs
+   * - ``ltm_top_eco``
+     - SIGNOFF PASS (release)
+     - 31 passed; record within bounds; DRC as above
+     - about 127 min on 5 threads beside other runs
+
+Every configuration of the project passes ``signoff run --release`` on
+its database of record. One ``make signoff`` from a clean checkout has
+still not been run (``make_signoff`` in ``signoff/pending``), and the slice
+ECO of record is not what the committed scripts build (``eco_rebuild``),
+so Release 1.0 is not declared.
 
 Cause of the slice ECO's rebuild difference
 -------------------------------------------

@@ -323,7 +323,7 @@ file.
      - `release.rst`
    * - memory supply pads
      - slice, slice ECO, both tops; code of ``01011e6``
-     - ``make slice-supply-pads`` and ``make eco-slice-supply-pads`` (6,500 pads each), ``make top-gds`` and ``make top-eco-gds``; sign-off of all four with ``--record``: SIGNOFF PASS (28, 29, 29 and 30 groups), no M4.W.3 marker at either top; ``--release`` PASS for both slices
+     - ``make slice-supply-pads`` and ``make eco-slice-supply-pads`` (6,500 pads each), ``make top-gds`` and ``make top-eco-gds``; sign-off of all four with ``--record``: SIGNOFF PASS (28, 29, 29 and 30 groups), no M4.W.3 marker at either top; ``--release`` PASS for all four (29, 30, 30 and 31 groups)
      - +3.4 (top, sign-off)
      - 0
      - +6.0 (top, sign-off)

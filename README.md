@@ -13,8 +13,7 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 **Both levels sign off on their databases of record, before and after the overflow ECO.** With signoff 1.6d on
 2026-12-25, `signoff run` gives SIGNOFF PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`, and
-`signoff run --release` passes on `ltm_slice` and `ltm_slice_eco` (`runs/release.rst`, "Release runs with the memory
-supply pads"). Release 1.0 is not declared: one `make signoff` from a clean checkout has not been run (about 17 hours
+`signoff run --release` passes on all four (`runs/release.rst`, "Release runs with the memory supply pads"). Release 1.0 is not declared: one `make signoff` from a clean checkout has not been run (about 17 hours
 of stages in series, more than a working session), and a rebuild of the slice ECO by `make` gives another layout than
 its form of record (see Release 1.0). Both levels are built from this repository by `make`: the slice runs from RTL to
 GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is declared:
@@ -77,8 +76,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | item | state | figure and cause |
 | --- | --- | --- |
 | `signoff run`, all four configurations | SIGNOFF PASS | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
-| `signoff run --release`, `ltm_slice` and `ltm_slice_eco` | PASS | 29 and 30 groups, on the same databases |
-| `signoff run --release`, `ltm_top` and `ltm_top_eco` | not yet run on these databases | the last release runs (before the pads) failed on DRC alone, on the 11,108 M4.W.3 markers that the pads remove |
+| `signoff run --release`, all four configurations | PASS | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
 | rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
@@ -103,7 +101,7 @@ all three corners.
 | slice bank loop after the overflow ECO | 0 ps (60 ps were kept) | +4.1 ps (seventh form: +2.4 ps) | slice ECO eighth form, `b9df73f`, final report's extraction |
 | slice ECO sign-off | SIGNOFF PASS, 3% of instances | SIGNOFF PASS (29 groups; `--release` PASS, 30), recorded; 2.04% changed; setup +4.0 ps, hold +2.8 ps | slice ECO eighth form, `b9df73f`, with memory supply pads, code of `01011e6` |
 | top ECO | the top changed only where timing needs it | 5 threshold swaps (0.02%), slices' paths +11.3 ps on the changed views | top ECO on the eighth form, `b9df73f` |
-| top ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (30 groups; setup +3.4, hold +6.0 ps, DRC clean of M4.W.3), recorded | top ECO on the eighth form, `b9df73f`, GDS with the padded slice, code of `01011e6` |
+| top ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (30 groups; `--release` PASS, 31; setup +3.4, hold +6.0 ps, DRC clean of M4.W.3), recorded | top ECO on the eighth form, `b9df73f`, GDS with the padded slice, code of `01011e6` |
 | flat timing after the ECO, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.8 ps (ports +4.8 / +5.6, slice edges +50.0 / +11.8) | eighth form and the top ECO, `make flat-timing-eco` |
 | slice SLVT share | 25% | 2.9% | `make targets-slice`, slice-D with clock fix |
 | slice and top IR drop together, SLVT shares, top floorplan, after the ECO | 3%, 25% | 2.404% (slice ECO 0.770%, top ECO 1.634%); slice 3.0%, top 10.2% SLVT; floorplan and layers met | `make targets-eco` on the eighth form and the top ECO, 2026-12-25 |
@@ -112,7 +110,7 @@ all three corners.
 | top setup / hold, sign-off | 0 ps | +3.4 / +6.0 ps | top-L, flow of `c0950c2`, repair of `653e491` |
 | top IR drop | 2% | 1.63% (VDD), 1.60% (VSS) | top-L, flow of `c0950c2`, repair of `653e491` |
 | slice and top IR drop together | 3% | 2.398% (`make targets-ir`) | slice-D with clock fix and top-L |
-| top DRC / LVS | pass | pass (SIGNOFF PASS, 29 groups; before the memory supply pads DRC held 11,108 M4.W.3 markers) | top-L, flow of `c0950c2`, repair of `653e491`, GDS with the padded slice, code of `01011e6` |
+| top DRC / LVS | pass | pass (SIGNOFF PASS, 29 groups; `--release` PASS, 30; before the memory supply pads DRC held 11,108 M4.W.3 markers) | top-L, flow of `c0950c2`, repair of `653e491`, GDS with the padded slice, code of `01011e6` |
 | top clock slew | 60 ps | pass (184.7 ps on 123 pins in top-I) | top-L, flow of `c0950c2`, repair of `653e491` |
 | flat timing, func and shift, slow and fast | 0 ps | PASS: setup +2.8 ps, hold +2.4 ps (ports +5.6, slice edges +10.6) | top-L with slice-D and its memory supply pads, `make flat-timing`, 2026-12-25 |
 | top power, sustained workload | no limit; the plan's budget is about 300 mW | 797.31 mW | top-L, flow of `c0950c2`, repair of `653e491` |
