@@ -295,3 +295,26 @@ changed slice 8 chains of 6,569), and every file of the hand-off table
 with its SHA-256. Its ``README.txt`` names commit ``2d3e55b`` and both
 ECO sign-offs' PASS. This is the hand-off of record in ``build/handoff``;
 it holds the GDS with the pads.
+
+A slice ECO built by the fixed script (started)
+-----------------------------------------------
+
+``make slice-overflow-eco`` from a clean clone at ``2210d07`` (with the
+net order fix) in an empty build folder, from the signed-off slice with
+its memory supply pads and that slice's new sign-off extraction, at the
+make defaults of 8 and 12 threads, run at the lowest priority beside the
+release runs, from 12:00 UTC on 2026-12-25.
+
+- The first try stopped in the netlist patch: ``netlist_patch: z3 could
+  not decide 8 endpoints``. Each z3 call has 20 s
+  (``ECO_PROOF_TIMEOUT_MS``), and at the lowest priority under a load of
+  about 20 that was not enough. An undecided endpoint stops the stage, as
+  it must. This is a weakness of ``make signoff`` on a loaded machine: the
+  patch stage can stop where a quiet machine decides every endpoint.
+- With ``ECO_PROOF_TIMEOUT_MS=120000`` the patch decided every endpoint,
+  and its patch file is the same, byte for byte, as the one that the
+  eighth form was made from (897 cells added, 29 registers, 8 removed).
+- The layout stage then reported setup +4.2 ps and hold +0.4 ps after its
+  repair, as the eighth form's did, and detailed routing was running when
+  this was written. Its routing, repair and sign-off are not recorded
+  here; the session's end stops the run.
