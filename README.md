@@ -79,6 +79,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | `signoff run --release`, all four configurations | PASS | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
 | rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
+| the ECO's netlist patch under load | a weakness | z3 has 20 s for each call (`ECO_PROOF_TIMEOUT_MS`); run at the lowest priority under a load of about 20 it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`) |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
 ## Targets and measured results
