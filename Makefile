@@ -49,16 +49,63 @@ ci-top-bench: mutants-top
 ci-slice-bench: slice-ci-place
 	signoff run signoff/ltm_slice.toml --only $(BENCH_CHECKS_slice),coverage,mutants \
 	  -D odb=$(SLICE_RESULTS)/3_place.odb --out $(BUILD)/signoff/slice_mutants
-	$(MAKE) reset-x model-check cases-check formal
+	$(MAKE) reset-x model-check cases-check step-check formal
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its views, the top to GDS on them,
 # sign-off of each level, the project's own checks on the final databases, then the overflow ECO of both
-# levels with its sign-off and flat timing (eco/physical.mk)
-.PHONY: signoff signoff-slice signoff-top own-checks
+# levels with its sign-off and flat timing (eco/physical.mk).
+#
+# Each step runs once for the content of its inputs (scripts/step.py): its stamp in $(BUILD)/steps holds the
+# SHA-256 of the tracked files and of the stamps of the steps before it, which hold their outputs' SHA-256. A
+# make signoff that stops part way is resumed by the same command in the same checkout at its first step not
+# done; inside a step, the flow's own stages resume by their files' dates. After the slice's sign-off the top
+# and the slice ECO run side by side, and after the top's sign-off its own checks and the top ECO, with
+# SIGNOFF_JOBS branches at a time (1 runs them one after the other). SIGNOFF_FLAGS goes to every sign-off run
+# of a level (--record for the run of record).
+.PHONY: signoff signoff-slice signoff-top own-checks signoff-branch-top signoff-branch-slice-eco \
+  signoff-branch-checks signoff-branch-top-eco
+SIGNOFF_JOBS ?= 2
+SIGNOFF_FLAGS ?=
+STEP = $(PYTHON) scripts/step.py --stamps $(abspath $(BUILD))/steps
 
-signoff: signoff-top
-	$(MAKE) own-checks
-	$(MAKE) signoff-eco
+signoff:
+	$(STEP) slice --out $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final.gds -- $(MAKE) slice-clock-fix
+	$(STEP) slice-views --after slice --out $(TOP_SLICE_VIEWS) -- $(MAKE) slice-views
+	$(STEP) signoff-slice --after slice-views --out $(BUILD)/signoff/ltm_slice/parasitics/SS.spef \
+	  $(BUILD)/signoff/ltm_slice/parasitics/FF.spef -- \
+	  signoff run signoff/ltm_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ltm_slice
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-branch-top signoff-branch-slice-eco
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-branch-checks signoff-branch-top-eco
+	$(STEP) flat-timing-eco --after top-eco-signoff -- $(MAKE) flat-timing-eco
+	$(STEP) scan-flush-eco --after top-eco-signoff -- $(MAKE) scan-flush-eco
+	$(STEP) targets-eco --after top-eco-signoff -- $(MAKE) targets-eco
+
+signoff-branch-top:
+	$(STEP) top --after slice-views --out $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds -- $(MAKE) top-timing-fix
+	$(STEP) signoff-top --after top signoff-slice --out $(BUILD)/signoff/ltm_top/parasitics/SS.spef \
+	  $(BUILD)/signoff/ltm_top/parasitics/FF.spef -- \
+	  signoff run signoff/ltm_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ltm_top
+
+signoff-branch-slice-eco:
+	$(STEP) eco-slice-layout --after signoff-slice --out $(ECO_SLICE_ROUTED)/6_final.odb -- $(MAKE) eco-slice-layout
+	$(STEP) eco-slice-timing --after eco-slice-layout --out $(ECO_SLICE_RESULTS)/timing_routed.odb -- \
+	  $(MAKE) eco-slice-timing
+	$(STEP) eco-slice-touchup --after eco-slice-timing --out $(ECO_SLICE_RESULTS)/6_final.odb -- $(MAKE) eco-slice-touchup
+	$(STEP) eco-slice-slew --after eco-slice-touchup --out $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/6_final.gds -- \
+	  $(MAKE) eco-slice-slew
+	$(STEP) eco-slice-report --after eco-slice-slew -- $(MAKE) eco-slice-report
+	$(STEP) slice-eco-signoff --after eco-slice-report --out $(ECO_SLICE_SIGNOFF)/parasitics/SS.spef \
+	  $(ECO_SLICE_SIGNOFF)/parasitics/FF.spef -- \
+	  signoff run signoff/ltm_slice_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SLICE_SIGNOFF)
+
+signoff-branch-checks:
+	$(STEP) own-checks --after signoff-top -- $(MAKE) own-checks
+
+signoff-branch-top-eco:
+	$(STEP) top-eco --after signoff-top slice-eco-signoff --out $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.gds -- \
+	  $(MAKE) top-overflow-eco
+	$(STEP) top-eco-signoff --after top-eco --out $(ECO_TOP_SIGNOFF)/parasitics/SS.spef $(ECO_TOP_SIGNOFF)/parasitics/FF.spef -- \
+	  signoff run signoff/ltm_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
 
 signoff-slice: slice-clock-fix
 	$(MAKE) slice-views

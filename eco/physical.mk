@@ -48,6 +48,11 @@ eco-slice-synth: eco-sources
 # registers; runs/slice_eco.rst). Its paths start at registers, and the timing stage repairs them.
 ECO_PATCH_ABC_SCRIPT = eco/patch_abc.script
 
+# z3's limit, in ms, on each call of the patch's equivalence proof. An undecided call stops the stage; under a load
+# of about 20 the old 20 s left 8 endpoints undecided, and with 120 s the patch came out byte for byte the same
+# (runs/release.rst), so make gives 120 s. The limit decides only whether a proof ends, never its answer.
+ECO_PROOF_TIMEOUT_MS ?= 120000
+
 # Sign-off's parasitics are copied first, since the next sign-off run of the slice empties their folder.
 eco-slice-patch: eco-slice-synth
 	test -f $(ECO_SLICE_START) -a -f $(ECO_SLICE_PARASITICS)/SS.spef -a -f $(ECO_SLICE_PARASITICS)/FF.spef
@@ -58,7 +63,7 @@ eco-slice-patch: eco-slice-synth
 	  ECO_SYNTH_NETLIST=$(abspath $(ECO_SYNTH_RESULTS)/overflow_logic/1_2_yosys.v) \
 	  ECO_SYNTH_LOG=$(abspath $(ECO_SYNTH_DIR)/logs/asap7/ltm_slice/overflow/1_2_yosys.log) \
 	  ECO_PATCH=$(abspath $(ECO_SLICE_INPUTS)/overflow.patch) ECO_IGNORE_PORTS='scan_out*' \
-	  ECO_PATCH_ABC_SCRIPT=$(abspath $(ECO_PATCH_ABC_SCRIPT)) \
+	  ECO_PATCH_ABC_SCRIPT=$(abspath $(ECO_PATCH_ABC_SCRIPT)) ECO_PROOF_TIMEOUT_MS=$(ECO_PROOF_TIMEOUT_MS) \
 	  $(call ECO_SLICE_RUN,netlist_patch,eco/netlist_patch.py)
 
 # A new register further than this, in um, from the clock pins of every leaf of its clock with room moves

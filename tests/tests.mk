@@ -4,7 +4,7 @@ TESTS_BUILD = $(BUILD)/tests
 
 .PHONY: tests reset-x reset-x-faults model-check cases cases-check
 
-tests: reset-x reset-x-faults model-check cases-check
+tests: reset-x reset-x-faults model-check cases-check step-check
 
 # Four-state (Icarus) reset check of ltm_top, and the fault patches that must each make it fail
 reset-x:
@@ -39,3 +39,10 @@ cases-check:
 	done; \
 	if [ $$stale -ne 0 ]; then echo "cases-check FAIL"; exit 1; fi
 	@echo "cases-check PASS"
+
+# The resumable steps of make signoff (scripts/step.py): their cases, then copies with one rule broken, which
+# must each fail them
+.PHONY: step-check
+step-check:
+	$(PYTHON) tests/step/test_step.py
+	$(PYTHON) tests/step/test_step.py --mutants
