@@ -129,3 +129,10 @@ top-bands-fault:
 	  echo "top-bands-fault: a fault was not caught, see $(TOP_BANDS_DIR)/fault.log"; exit 1; \
 	fi
 	echo "top-bands-fault: the wire and the obstruction in a band were caught"
+
+# The sign-off figures of a make signoff run as a table for the run records, generated from its reports
+# (scripts/signoff_table.py); it stops on a missing report or figure
+.PHONY: signoff-table
+signoff-table:
+	$(PYTHON) scripts/signoff_table.py --build $(BUILD) --commit $$(git rev-parse --short HEAD) --out $(BUILD)/signoff_table.md
+	cat $(BUILD)/signoff_table.md

@@ -79,7 +79,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | `signoff run --release`, all four configurations | PASS | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
 | rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
-| the ECO's netlist patch under load | a weakness | z3 has 20 s for each call (`ECO_PROOF_TIMEOUT_MS`); run at the lowest priority under a load of about 20 it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`) |
+| the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
 ## Targets and measured results
@@ -152,7 +152,9 @@ the check that the committed test cases match their generator, and the slice cou
 | `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
 | `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks, then both overflow ECOs with their sign-off, flat timing, scan shift and targets, in resumable steps (`scripts/step.py`; `SIGNOFF_FLAGS=--record` records each sign-off, `SIGNOFF_JOBS=1` runs the branches one after the other) |
+| `make signoff-table` | the figures of the four sign-off reports and both flat timing runs in `build/` as a Markdown table (`scripts/signoff_table.py`), which stops on a missing report or figure |
+| `make step-check` | the cases of the resumable steps and six copies of `scripts/step.py` with one rule broken, each of which must fail them |
 | `make eco-top-views` | the changed top's LEF and Liberty (slow, typical, fast), with the changed slice's views |
 | `make handoff` | the hand-off views of the changed slice and top in `build/handoff`: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode, flat timing and scan chains, with each file's source and SHA-256. It rebuilds no ECO database and stops if one from `make signoff` is missing |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a final netlist |
@@ -170,9 +172,13 @@ record, from their logs: the slice 2.6 hours from synthesis to its views (detail
 about 30), its sign-off 14 to 15 minutes; the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min), then
 its threshold swaps and routed repair about 1.5 hours, and its sign-off 80 minutes (DRC 59); flat timing 40 to 45
 minutes and the top's scan shift check 17 to 19; the slice ECO about 4 hours (`runs/release.rst`), its sign-off 14
-minutes; the top ECO's sign-off 62 to 80 minutes. `make signoff` runs these one after the other, about 17 hours, so it
-has not been run as one command from a clean checkout: a working session here is shorter. Each level, each ECO and
-each sign-off was run by its own target instead.
+minutes; the top ECO's sign-off 62 to 80 minutes. In series these come to about 17 hours, more than a working
+session, which stops every run when it ends. `make signoff` therefore runs in steps (`scripts/step.py`): each step's
+stamp in `build/steps` holds the SHA-256 of the tracked files (all but `runs/`) and of the stamps of the steps before
+it, which hold their outputs' SHA-256, so the same command in the same checkout resumes at the first step not done,
+and a step runs again when the content of its inputs changes, not their dates. After the slice's sign-off, the top
+and the slice ECO run side by side (two branches of 8 and 12 threads at most; detailed routing peaked at 33.7 GB in the top's run top-L and
+at 17.7 GB in the slice ECO's layout stage of 2026-12-25), and after the top's sign-off, its own checks and the top ECO.
 
 ## Repository
 
