@@ -79,6 +79,7 @@ signoff:
 	$(STEP) flat-timing-eco --after top-eco-signoff -- $(MAKE) flat-timing-eco
 	$(STEP) scan-flush-eco --after top-eco-signoff -- $(MAKE) scan-flush-eco
 	$(STEP) targets-eco --after top-eco-signoff -- $(MAKE) targets-eco
+	$(MAKE) signoff-table
 
 signoff-branch-top:
 	$(STEP) top --after slice-views --out $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds -- $(MAKE) top-timing-fix
@@ -90,7 +91,9 @@ signoff-branch-slice-eco:
 	$(STEP) eco-slice-layout --after signoff-slice --out $(ECO_SLICE_ROUTED)/6_final.odb -- $(MAKE) eco-slice-layout
 	$(STEP) eco-slice-timing --after eco-slice-layout --out $(ECO_SLICE_RESULTS)/timing_routed.odb -- \
 	  $(MAKE) eco-slice-timing
-	$(STEP) eco-slice-touchup --after eco-slice-timing --out $(ECO_SLICE_RESULTS)/6_final.odb -- $(MAKE) eco-slice-touchup
+# (The touch-up's 6_final.odb is the slew stage's start and is rewritten by it, so it is no output of the touch-up's
+# step: the step's stamp would not match it on a resume.)
+	$(STEP) eco-slice-touchup --after eco-slice-timing -- $(MAKE) eco-slice-touchup
 	$(STEP) eco-slice-slew --after eco-slice-touchup --out $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/6_final.gds -- \
 	  $(MAKE) eco-slice-slew
 	$(STEP) eco-slice-report --after eco-slice-slew -- $(MAKE) eco-slice-report
