@@ -177,17 +177,37 @@ slice ECO of record.
 make signoff from a clean checkout
 ----------------------------------
 
-Not run as one command. From the logs of the runs of record, in series:
-the slice 2.6 hours from synthesis to its views, its sign-off 15 minutes;
-the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min) and
-about 1.5 hours of threshold swaps and routed repair, its sign-off 80
-minutes; the project's own checks about 1.5 hours (flat timing 40 to 45
-minutes, scan shift of the top 17 to 19); the slice ECO about 4 hours and
-its sign-off 15 minutes; the top ECO a few minutes and its sign-off 62 to
-80; flat timing and scan shift of the changed design about 65 minutes.
-That is about 17 hours, longer than a working session here, and a session
-that ends stops every run. The parts were run by their own targets instead
+From the logs of the runs of record, in series: the slice 2.6 hours from
+synthesis to its views, its sign-off 15 minutes; the top 3.6 hours from
+synthesis to GDS (detailed routing 2 h 59 min) and about 1.5 hours of
+threshold swaps and routed repair, its sign-off 80 minutes; the project's
+own checks about 1.5 hours (flat timing 40 to 45 minutes, scan shift of
+the top 17 to 19); the slice ECO about 4 hours and its sign-off 15
+minutes; the top ECO a few minutes and its sign-off 62 to 80; flat timing
+and scan shift of the changed design about 65 minutes. That is about 17
+hours, longer than a working session here, and a session that ends stops
+every run. Until 2026-12-25 the parts were run by their own targets
 (``runs/runs.rst``).
+
+Since ``d5db8bf`` ``make signoff`` runs in resumable steps
+(``scripts/step.py``): a step's stamp holds the SHA-256 of the tracked
+files but ``runs/`` and of the stamps of the steps before it, which hold
+the SHA-256 of their outputs, so the same command in the same checkout
+resumes at the first step not done. After the slice's sign-off, the top
+and the slice ECO run side by side, and after the top's sign-off, its own
+checks and the top ECO. ``make step-check`` holds the step script to 17
+cases and kills 6 copies of it with one rule broken each.
+
+Run of record, started: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone at ``ea00bb4`` with an empty build folder, from 14:52 UTC on
+2026-12-25 (a first start at ``d5db8bf`` was stopped after 12 minutes to
+take the touch-up step's output out of its stamp, ``ea00bb4``). Its
+slice's synthesis, floorplan and placement came out byte for byte the same
+as the slice of record's (``1_2_yosys.v``, ``2_floorplan.odb``,
+``3_place.odb``), and its detailed routing left the same marker counts
+after each of its first seven iterations (18,808, 2,817, 2,067, 88, 26,
+25, 25). A session's end stops it; the next session resumes it with the
+same command in the same clone.
 
 Release runs with the memory supply pads
 ----------------------------------------
@@ -296,8 +316,8 @@ with its SHA-256. Its ``README.txt`` names commit ``2d3e55b`` and both
 ECO sign-offs' PASS. This is the hand-off of record in ``build/handoff``;
 it holds the GDS with the pads.
 
-A slice ECO built by the fixed script (started)
------------------------------------------------
+A slice ECO built by the fixed script
+-------------------------------------
 
 ``make slice-overflow-eco`` from a clean clone at ``2210d07`` (with the
 net order fix) in an empty build folder, from the signed-off slice with
@@ -315,6 +335,39 @@ release runs, from 12:00 UTC on 2026-12-25.
   and its patch file is the same, byte for byte, as the one that the
   eighth form was made from (897 cells added, 29 registers, 8 removed).
 - The layout stage then reported setup +4.2 ps and hold +0.4 ps after its
-  repair, as the eighth form's did, and detailed routing was running when
-  this was written. Its routing, repair and sign-off are not recorded
-  here; the session's end stops the run.
+  repair, as the eighth form's did. Its detailed routing ended with 0
+  markers (62 minutes). The timing stage's detailed routing was then
+  stopped at 90% by the session's end.
+
+The chain was resumed on the next session in the same folder from ``make
+eco-slice-timing`` (then ``eco-slice-touchup``, ``eco-slice-slew`` and
+``eco-slice-report``, same overrides), 14:36 to 16:02 UTC on 2026-12-25,
+beside the slice flow of a ``make signoff``:
+
+- Timing stage (57 minutes): 26 threshold swaps and 3 resizes in place
+  kept, hold at all 260 inputs repaired to the signed-off slice's slack
+  less 1 ps, 5 hold buffers, 40 cells added or resized; its detailed
+  routing ended with 0 markers (eighth form: 48 swaps, 4 resizes, 9 hold
+  buffers, 47 cells).
+- Touch-up on sign-off's extraction: 5 threshold swaps. Slew stage: no
+  pin over 315 ps, database written unchanged. Supply pads: 6,500
+  present, 0 added.
+- Report: 1,021 instances changed of 51,454, 1.98% (979 added, 8 removed,
+  34 resized, 0 moved; eighth form 2.04%); setup +4.2 ps and the bank
+  loop +4.3 ps at the slow corner on the final report's extraction
+  (eighth form +4.1 ps).
+
+Its sign-off (``signoff run signoff/ltm_slice_eco.toml -D
+odb=<fixed>/6_final.odb -D gds=<fixed>/6_final.gds``, from a checkout at
+``ea00bb4`` whose ``build`` holds the signed-off slice, 18 minutes; its
+ECO synthesis is the same netlist as the one there but for the source
+paths in ``src`` attributes) passed every group of the design (setup
++4.2 ps, hold +3.6 ps, IR drop 0.774%, cell area 6,545.2 um2): DRC, LVS,
+slack, clocks, electrical, frozen, equivalence, gate-level simulation,
+IR drop, power, routing, goals and the rest, 29 in all. The ``record``
+check failed on one item, ``eco_changed_pct: 1.9843, recorded as 2.0387
+(within 0.0408)``: ``runs/signoff.csv`` holds the eighth form's figure,
+and this is another layout. So the verdict is SIGNOFF FAIL on the record
+alone. The form that the fixed script builds becomes the one of record
+only through a sign-off with ``--record``, which the ``make signoff`` run
+below does.

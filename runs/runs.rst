@@ -351,3 +351,13 @@ file.
      - n/a
      - n/a
      - `release.rst`
+   * - slice ECO by the fixed script
+     - slice ECO, ``2210d07`` (layout stage) and ``ea00bb4`` (sign-off), thread defaults 8 and 12
+     - ``make slice-overflow-eco`` from the signed-off slice with its pads, the timing stage onward resumed on the next session: same patch, timing stage 40 cells, touch-up 5 swaps, slew stage with nothing to repair; 1.98% changed, bank loop +4.3 ps. Its sign-off: every design group passes (29), the ``record`` check fails on ``eco_changed_pct`` (1.9843 against the eighth form's 2.0387), so SIGNOFF FAIL on the record alone
+     - +4.2 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 6,545.2
+     - `release.rst`
