@@ -13,9 +13,9 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 **Both levels sign off on their databases of record, before and after the overflow ECO.** With signoff 1.6d on
 2026-12-25, `signoff run` gives SIGNOFF PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`, and
-`signoff run --release` passes on all four (`runs/release.rst`, "Release runs with the memory supply pads"). Release 1.0 is not declared: one `make signoff` from a clean checkout has not been run (about 17 hours
-of stages in series, more than a working session), and a rebuild of the slice ECO by `make` gives another layout than
-its form of record (see Release 1.0). Both levels are built from this repository by `make`: the slice runs from RTL to
+`signoff run --release` passes on all four (`runs/release.rst`, "Release runs with the memory supply pads"). Release 1.0 is not declared: one `make signoff` from a clean checkout has not finished (about 17 hours
+of stages in series; it now runs in resumable steps, and its run of record was started at `ea00bb4` on 2026-12-25),
+and the slice ECO that `make` builds is another layout than its form of record (see Release 1.0). Both levels are built from this repository by `make`: the slice runs from RTL to
 GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is declared:
 from here an RTL change needs a reason from a report, a review or a failing test. The slice outline at freeze is
 179.226 x 91.26 um (core 177.066 x 89.1 um) at 52% starting utilization, and it is a goal of the slice's limits.
@@ -77,8 +77,8 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | --- | --- | --- |
 | `signoff run`, all four configurations | SIGNOFF PASS | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations | PASS | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
-| one `make signoff` from a clean checkout | not run | about 17 hours of stages in series, more than a working session; each part was run by its own target (`make_signoff` in `signoff/pending`) |
-| rebuild of the slice ECO by `make` | another form, not yet built | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, which follows their addresses, so eight nets made after them took other ids, and detailed routing, which takes nets in id order, went another way in a rebuild (that rebuild signs off: SIGNOFF PASS, 30 groups, setup +5.8 ps, 2.01% changed). `eco/slice_eco.tcl` now sorts them by name, and its layout database is the same at 2 and 8 threads; a form built by the fixed script has not been routed, repaired or signed off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`) |
+| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side; the run of record, `make signoff SIGNOFF_FLAGS=--record` in a clean clone at `ea00bb4`, started at 14:52 UTC on 2026-12-25 and resumes with the same command (`make_signoff` in `signoff/pending`; `runs/release.rst`) |
+| the slice ECO that `make` builds | signed off but for the record | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, so a rebuild routed another way; `eco/slice_eco.tcl` now sorts them by name. The form that it builds (same patch; 1.98% changed, bank loop +4.3 ps) passes every design group of its sign-off, 29 (setup +4.2 ps, hold +3.6 ps, DRC, LVS, frozen), and fails only the `record` check against the eighth form's recorded 2.04%. It becomes the form of record through make signoff's `--record` sign-off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`, "A slice ECO built by the fixed script") |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
@@ -167,7 +167,7 @@ row "slice-D rebuilt"); there its detailed routing took 70 minutes and a stubbor
 
 `build/` holds every output. The flows run on 8 threads, the slice's detailed routing and clock pin repair on 11, the
 slice ECO on 8 and its detailed routing on 12. The slice's flow repeated exactly at its thread counts ("slice-D
-rebuilt"); the slice ECO's layout stage did not: it destroyed the nets that the patch emptied in the order of their object handles' addresses, so eight nets made after them took other ids at another thread count, and detailed routing went another way (`runs/release.rst`). A rebuild so made signed off (SIGNOFF PASS, setup +5.8 ps, 2.01% changed). The stage now sorts those nets by name, and its database is then the same at 2 and 8 threads; the eighth form of record was made before that fix, and a form built by the fixed script has not been run through the later stages. Stage times of the last runs of
+rebuilt"); the slice ECO's layout stage did not: it destroyed the nets that the patch emptied in the order of their object handles' addresses, so eight nets made after them took other ids at another thread count, and detailed routing went another way (`runs/release.rst`). A rebuild so made signed off (SIGNOFF PASS, setup +5.8 ps, 2.01% changed). The stage now sorts those nets by name, and its database is then the same at 2 and 8 threads; the eighth form of record was made before that fix. A form built by the fixed script was run through every stage and signed off on 2026-12-25: every design group passes, and the record check fails against the eighth form's recorded share (`runs/release.rst`). Stage times of the last runs of
 record, from their logs: the slice 2.6 hours from synthesis to its views (detailed routing 81 minutes, clock pin repair
 about 30), its sign-off 14 to 15 minutes; the top 3.6 hours from synthesis to GDS (detailed routing 2 h 59 min), then
 its threshold swaps and routed repair about 1.5 hours, and its sign-off 80 minutes (DRC 59); flat timing 40 to 45
