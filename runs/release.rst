@@ -205,9 +205,38 @@ take the touch-up step's output out of its stamp, ``ea00bb4``). Its
 slice's synthesis, floorplan and placement came out byte for byte the same
 as the slice of record's (``1_2_yosys.v``, ``2_floorplan.odb``,
 ``3_place.odb``), and its detailed routing left the same marker counts
-after each of its first seven iterations (18,808, 2,817, 2,067, 88, 26,
-25, 25). A session's end stops it; the next session resumes it with the
-same command in the same clone.
+after each iteration (18,808, 2,817, 2,067, 88, 26, 25, 25, 0). Steps, as
+``scripts/step.py`` logged them and as compared afterwards:
+
+- ``slice`` (synthesis to the clock pin repair and the memory supply pads),
+  146.8 minutes: its ``6_final.odb`` is the slice of record's byte for
+  byte (SHA-256 ``56efb5f062fc...``); its GDS has the same length and
+  differs in 864 bytes, all inside the BGNLIB and BGNSTR records, which
+  hold the time of writing.
+- ``slice-views``, 2.1 minutes: LEF and the three Liberty views the same,
+  byte for byte, as the views in the build folder of record, which were
+  written after the memory supply pads. Run top-L was built on the views
+  before the pads: the same LEF, and Liberty files that differ.
+- ``signoff-slice`` (with ``--record``), 10.1 minutes: SIGNOFF PASS, 27
+  groups passed (not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults, record; ``lock`` has no lock folder to compare in a clean clone),
+  setup +4.2 ps, hold +7.3 ps, as recorded.
+- Then, from 17:31, the top and the slice ECO side by side. The top's
+  synthesis netlist is run top-L's but for the source paths in ``src``
+  attributes, and its placement logs are top-L's but for run times. Its
+  tree stage's hold repair found 5,070 endpoints against top-L's 5,065,
+  since the slice's Liberty is the one after the pads; from there this is
+  another top than top-L (first detailed routing iteration 11,895 markers
+  against 12,064), which the run's own top sign-off will judge.
+- ``eco-slice-layout``, 76.7 minutes: the patch file, the placed
+  ``5_eco_place.odb`` and the routed ``6_final.odb`` are the same, byte for
+  byte, as those of the slice ECO built by the fixed script above, which
+  signed off but for the record.
+
+At 18:55 UTC the top's detailed routing and the slice ECO's timing stage
+were running. A session's end stops them; the next session resumes the
+run with the same command in the same clone, where the steps above are
+skipped on their stamps.
 
 Release runs with the memory supply pads
 ----------------------------------------

@@ -361,3 +361,13 @@ file.
      - DRC and LVS pass
      - 6,545.2
      - `release.rst`
+   * - make signoff of record (started)
+     - both levels and both ECOs, ``ea00bb4``, clean clone, ``SIGNOFF_FLAGS=--record``
+     - resumable steps: the slice (146.8 min) byte for byte the slice of record, its views the same, its sign-off PASS (27 groups; lock not applicable in a clean clone); the top on the padded slice's views diverges from top-L at the tree stage's hold repair; the slice ECO's layout stage byte for byte the fixed script's form. Top routing and the ECO's timing stage running at the session's end
+     - +4.2 (slice sign-off)
+     - 0
+     - +7.3 (slice sign-off)
+     - 0
+     - slice: DRC and LVS pass
+     - n/a
+     - `release.rst`
