@@ -233,10 +233,17 @@ after each iteration (18,808, 2,817, 2,067, 88, 26, 25, 25, 0). Steps, as
   byte, as those of the slice ECO built by the fixed script above, which
   signed off but for the record.
 
-At 18:55 UTC the top's detailed routing and the slice ECO's timing stage
-were running. A session's end stops them; the next session resumes the
-run with the same command in the same clone, where the steps above are
-skipped on their stamps.
+At 19:50 UTC the top's detailed routing had left 11,895, 1,719, 1,374,
+86, 48, 35, 37 and 33 markers after its first eight iterations (top-L:
+12,064, 1,960, 1,550, 116, 50, 23, 23, 5) and was in its stubborn-tile
+iterations, and the slice ECO's timing stage was in detailed routing.
+Side by side the two routers held 33.8 GB and 14.8 GB resident on the
+machine's 47 GB, 12 GB were swapped out, and ``vmstat`` showed 60 to 80
+MB/s of swap traffic each way with the cores 79% busy: the two branches
+fit only with swap here, and ``SIGNOFF_JOBS=1`` avoids that at the cost of
+running them one after the other. A session's end stops them; the next
+session resumes the run with the same command in the same clone, where
+the steps above are skipped on their stamps.
 
 Release runs with the memory supply pads
 ----------------------------------------

@@ -80,6 +80,7 @@ signoff` rebuilds from this repository. Against that, on 2026-12-25 (`runs/relea
 | one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side; the run of record, `make signoff SIGNOFF_FLAGS=--record` in a clean clone at `ea00bb4`, started at 14:52 UTC on 2026-12-25 and resumes with the same command (`make_signoff` in `signoff/pending`; `runs/release.rst`) |
 | the slice ECO that `make` builds | signed off but for the record | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, so a rebuild routed another way; `eco/slice_eco.tcl` now sorts them by name. The form that it builds (same patch; 1.98% changed, bank loop +4.3 ps) passes every design group of its sign-off, 29 (setup +4.2 ps, hold +3.6 ps, DRC, LVS, frozen), and fails only the `record` check against the eighth form's recorded 2.04%. It becomes the form of record through make signoff's `--record` sign-off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`, "A slice ECO built by the fixed script") |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
+| `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
 | hand-off | packed | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
 ## Targets and measured results
