@@ -7,7 +7,11 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set channel 18.0
-set clearance 4.0
+# The row keeps this clearance below the quantile table. East-west wiring of the north band passes between
+# the two, since the table blocks M1 to M4. With 6.1 um (the row centred), global routing needed 23 congestion
+# iterations and sent four clock nets on detours of up to 285 um. With 8 um, from the same synthesis, it needed
+# 6 and sent none (runs/slice_second_read_layout.rst).
+set clearance 8.0
 
 # Find the bank macros by master, and the bank and pair by hierarchical name
 set bank_macros [dict create]
