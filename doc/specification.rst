@@ -481,8 +481,8 @@ Slice
 The slice is a 2:1 rectangle sized for 52% starting utilization, with the
 event edge south and the spine edge north (slice coordinates). The eight
 1R1W macros (8.36 x 33.6 um) stand in one row across the middle, a pair per
-bank, banks west to east. The row sits 1.9 um south of the core's centre
-line, so that 8 um stay between it and the quantile table for the north
+bank, banks west to east. The row sits 5.9 um south of the core's centre
+line, so that 12 um stay between it and the quantile table for the north
 band's east-west wiring. The left macro of a pair is mirrored (MY) and
 the right one unmirrored, so both pin edges face an 18 um channel that
 holds the bank's loop. The south band holds the lane registers, bucket

@@ -4,8 +4,7 @@ set m6 [[[ord::get_db] getTech] findLayer M6]
 set tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
 set reserved_per_band [expr {(([llength $tracks] + 2) / 3 + 1) / 2}]
 
-# The bands sit at the top and bottom of the macro row, where the slice routes little east-west, and are
-# symmetric about the middle so that the mirrored slices of the upper row line up.
+# The bands sit at the top and bottom of the macro row, where the slice routes little east-west.
 set row_y0 {}
 set row_y1 {}
 foreach inst [$block getInsts] {

@@ -9,9 +9,11 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set channel 18.0
 # The row keeps this clearance below the quantile table. East-west wiring of the north band passes between
 # the two, since the table blocks M1 to M4. With 6.1 um (the row centred), global routing needed 23 congestion
-# iterations and sent four clock nets on detours of up to 285 um. With 8 um, from the same synthesis, it needed
-# 6 and sent none (runs/slice_second_read_layout.rst).
-set clearance 8.0
+# iterations and sent four clock nets on detours of up to 285 um; with 12 um, from the same synthesis, it needed
+# 7 and sent none. The M6 bands (m6_reservation.tcl) cover all but 3.2 um in the middle of the row, and that
+# gap must hold a pair of the grid's M6 straps (pdn.tcl: pitch 5.4 um), else the macros' M5 straps reach only
+# one rail: at a clearance of 8 um the gap lost its VDD strap (runs/slice_second_read_layout.rst).
+set clearance 12.0
 
 # Find the bank macros by master, and the bank and pair by hierarchical name
 set bank_macros [dict create]
