@@ -68,7 +68,7 @@ slice-supply-pads:
 
 # CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
 SLICE_CI_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
-SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-early slice-ci-pads
+SLICE_CI_CHECKS = slice-ci-func slice-ci-shift slice-ci-floorplan slice-ci-grid slice-ci-early slice-ci-pads
 
 .PHONY: slice-ci slice-ci-place slice-ci-checks $(SLICE_CI_CHECKS)
 slice-ci: slice-ci-place
@@ -86,6 +86,20 @@ slice-ci-func slice-ci-shift: slice-ci-%:
 slice-ci-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(SLICE_CI_ODB) --config flow/ltm_slice/config.mk \
 	  --outline flow/ltm_slice/outline.mk
+
+# Supply connectivity of the floorplan (check_grid.tcl), then on a copy without the VDD strap between the M6
+# bands over the macro row, where it must fail on VDD
+SLICE_CI_GRID = $(SLICE_DIR)/ci_grid
+slice-ci-grid:
+	rm -rf $(SLICE_CI_GRID)
+	mkdir -p $(SLICE_CI_GRID)
+	GRID_ODB=$(abspath $(SLICE_RESULTS)/2_floorplan.odb) openroad -no_splash -exit flow/ltm_slice/check_grid.tcl \
+	  > $(SLICE_CI_GRID)/floorplan.log 2>&1 || { cat $(SLICE_CI_GRID)/floorplan.log; exit 1; }
+	grep -x 'check_grid: VDD connected' $(SLICE_CI_GRID)/floorplan.log
+	grep -x 'check_grid: VSS connected' $(SLICE_CI_GRID)/floorplan.log
+	! GRID_ODB=$(abspath $(SLICE_RESULTS)/2_floorplan.odb) GRID_DROP_GAP_STRAP=1 \
+	  openroad -no_splash -exit flow/ltm_slice/check_grid.tcl > $(SLICE_CI_GRID)/bad.log 2>&1
+	grep 'check_grid: FAIL VDD' $(SLICE_CI_GRID)/bad.log
 
 # The memory supply pad stage on the placed database: it adds a pad under each of the 6,500 vias on the
 # memories' rails, a second run on its result adds none, and on the database before the power grid, whose

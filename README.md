@@ -141,7 +141,7 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs, in three parallel streams, the slice through global placement with the floorplan and constraint checks,
-`signoff run --early` and the memory supply pad stage with its bad input, then the top's synthesis and early sign-off on views of that placed slice; each level's bench,
+the floorplan's supply connectivity (`flow/ltm_slice/check_grid.tcl`, OpenROAD's `check_power_grid`) with its bad input, `signoff run --early` and the memory supply pad stage with its bad input, then the top's synthesis and early sign-off on views of that placed slice; each level's bench,
 goals, coverage and mutants under `signoff run --only`; and the four-state reset check, the reference model's self-test
 the check that the committed test cases match their generator, and the slice counter proof. Other targets:
 
