@@ -56,6 +56,8 @@ slice-clock-fix: slice-final
 	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=clock_fix \
 	  RUN_SCRIPT=$(abspath flow/ltm_slice/clock_fix.tcl)
 	$(MAKE) slice-supply-pads
+	rm -f $(SLICE_TIMING_FIX_START)
+	$(MAKE) slice-timing-fix
 
 # Memory supply pads (supply_pads.tcl) on the clock pin repair's database, then its final report and GDS. The
 # stage adds only what is missing, so it may run again on its own result.
@@ -64,6 +66,43 @@ slice-supply-pads:
 	test -f $(SLICE_CLOCK_FIX_RESULTS)/6_1_fill.odb
 	SUPPLY_PADS_START=$(abspath $(SLICE_CLOCK_FIX_RESULTS)/6_1_fill.odb) \
 	  $(SLICE_CLOCK_FIX_ORFS) run RUN_LOG_NAME_STEM=supply_pads RUN_SCRIPT=$(abspath flow/ltm_slice/supply_pads.tcl)
+	$(SLICE_CLOCK_FIX_ORFS) do-6_report do-gds
+
+# Timing repair of the routed slice against sign-off's extraction of it, in two rounds, each on the extraction of
+# its own start. First timing_fix.tcl: a clock trunk buffer far from its loads moves to their centre, and nets
+# near the slew limit are split. Then timing_repair.tcl: the resizer's setup and hold repair, since the trunk's
+# registers move in time. The stage starts from the supply pad stage's result, kept as timing_fix_start.odb so
+# that the stage can be run again alone, and ends with the variant's final report and GDS.
+SLICE_TIMING_FIX_START = $(SLICE_CLOCK_FIX_RESULTS)/timing_fix_start.odb
+SLICE_TIMING_REPAIR_START = $(SLICE_CLOCK_FIX_RESULTS)/timing_repair_start.odb
+SLICE_TIMING_FIX_PARASITICS = $(SLICE_DIR)/timing_fix_parasitics
+SLICE_TIMING_REPAIR_PARASITICS = $(SLICE_DIR)/timing_repair_parasitics
+# A buffer that drives clock buffers moves when it stands further than this, in um, from their centre. The
+# trunk that broke port skew stood 69 um away; the next, 36.5 um (runs/slice_second_read_layout.rst).
+SLICE_TIMING_FIX_TRUNK_REACH ?= 40
+# Margins of the second round's repairs, in ps, on sign-off's extraction of its start
+SLICE_TIMING_REPAIR_SETUP_MARGIN ?= 5
+SLICE_TIMING_REPAIR_HOLD_MARGIN ?= 5
+.PHONY: slice-timing-fix
+slice-timing-fix:
+	test -f $(SLICE_TIMING_FIX_START) || cp $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb $(SLICE_TIMING_FIX_START)
+	signoff run signoff/ltm_slice.toml --only parasitics -D odb=$(SLICE_TIMING_FIX_START) \
+	  --out $(SLICE_TIMING_FIX_PARASITICS)
+	TIMING_FIX_START=$(abspath $(SLICE_TIMING_FIX_START)) \
+	  TIMING_FIX_SPEF=$(abspath $(SLICE_TIMING_FIX_PARASITICS))/parasitics/{corner}.spef \
+	  TIMING_FIX_TRUNK_REACH=$(SLICE_TIMING_FIX_TRUNK_REACH) TIMING_FIX_SLEW_LIMIT=320 TIMING_FIX_SLEW_MARGIN=5 \
+	  TIMING_FIX_SLEW_MAX_NETS=4 TIMING_FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_SL \
+	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=timing_fix \
+	  RUN_SCRIPT=$(abspath flow/ltm_slice/timing_fix.tcl)
+	$(SLICE_CLOCK_FIX_ORFS) do-6_report
+	cp $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb $(SLICE_TIMING_REPAIR_START)
+	signoff run signoff/ltm_slice.toml --only parasitics -D odb=$(SLICE_TIMING_REPAIR_START) \
+	  --out $(SLICE_TIMING_REPAIR_PARASITICS)
+	TIMING_REPAIR_START=$(abspath $(SLICE_TIMING_REPAIR_START)) \
+	  TIMING_REPAIR_SPEF=$(abspath $(SLICE_TIMING_REPAIR_PARASITICS))/parasitics/{corner}.spef \
+	  TIMING_REPAIR_SETUP_MARGIN=$(SLICE_TIMING_REPAIR_SETUP_MARGIN) TIMING_REPAIR_HOLD_MARGIN=$(SLICE_TIMING_REPAIR_HOLD_MARGIN) \
+	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=timing_repair \
+	  RUN_SCRIPT=$(abspath flow/ltm_slice/timing_repair.tcl)
 	$(SLICE_CLOCK_FIX_ORFS) do-6_report do-gds
 
 # CI: the flow through global placement, then constraints, floorplan and early sign-off on that database
