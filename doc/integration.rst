@@ -51,8 +51,12 @@ blockages out of the bands from the west edge of the block to the east
 edge, channels and head region included. The block's LEF (``make
 top-views``, and ``make eco-top-views`` after the ECO) blocks M6
 everywhere else and leaves the bands open over its whole width, from x =
-0 to 764.532 um. The table gives the bands as the
-LEF does, in microns from the die's origin.
+0 to 764.532 um. The table gives the bands in microns from the die's
+origin. They lie over the slices' macro rows, which stand 5.9 um south of
+each slice's centre line (north of it in the mirrored upper row), and
+the figures are computed from the slice floorplan of ``e9afb66`` and the
+top's slice origins; no LEF of a top with that slice has been written
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +65,16 @@ LEF does, in microns from the die's origin.
      - y (um)
      - over
    * - 1
-     - 32.914 to 48.114
+     - 27.026 to 42.226
      - slices 0 to 3
    * - 2
-     - 51.282 to 66.482
+     - 45.394 to 60.594
      - slices 0 to 3
    * - 3
-     - 136.018 to 151.218
+     - 141.906 to 157.106
      - slices 4 to 7
    * - 4
-     - 154.386 to 169.586
+     - 160.274 to 175.474
      - slices 4 to 7
 
 Each band is 15.2 um high and holds 238 M6 tracks at the 64 nm pitch,
@@ -92,7 +96,10 @@ ended at the last column. The blockages now span the whole block. The
 changed top (run top-L with the overflow ECO's five threshold swaps)
 passes the check with the LEF of the hand-off run of 2026-12-25 (``make
 handoff`` runs the check itself). None of its 556,451 routing shapes is on M6
-in a band, and the LEF leaves the four bands of the table open.
+in a band, and that LEF leaves open the four bands of its slices, whose
+macro rows stood centred (y = 32.914 to 48.114, 51.282 to 66.482,
+136.018 to 151.218 and 154.386 to 169.586 um). The check has not yet run
+on a top with the lowered row.
 
 Clocks and resets
 -----------------

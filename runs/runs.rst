@@ -401,3 +401,33 @@ file.
      - 67 markers
      - ..
      - `slice_second_read_layout.rst`
+   * - trials V1, V2, V3
+     - slice, scratch clones of ``87e8852`` with the change named in the record (V1 row 12 um below the quantile table, V2 8 um, V3 layer-split derating)
+     - global route (V3 stopped there; V2 to its final report, which stopped on the grid; V1 continued as the run below)
+     - V1: +0.3; V2: +0.5
+     - ..
+     - V1: +19.7; V2: +20.0; V3: -65.0
+     - V1: 0 after 7 extra iterations; V2: 0 after 6; V3: 0 after 12
+     - V2: 0 markers after 7 iterations
+     - ..
+     - `slice_second_read_layout.rst`
+   * - lowered row, ``make signoff`` at ``e9afb66``
+     - slice, V1's clone reset to ``e9afb66``, ``SIGNOFF_FLAGS=--record``, 8 threads
+     - sign-off: SIGNOFF FAIL in slack, clocks and electrical (port skew 57.3 to 66.3 ps, slew 334 ps, setup -19.8 ps)
+     - -19.8 (sign-off)
+     - ..
+     - passed (sign-off)
+     - 0 after 7 extra iterations
+     - 0 markers after 8 iterations; DRC and LVS pass
+     - ..
+     - `slice_second_read_layout.rst`
+   * - timing repair trial
+     - slice, routed database of the run at ``e9afb66``, scripts of ``ecceafa``
+     - sign-off ``--only parasitics,slack,clocks,electrical``: all four pass
+     - +5.6 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - ..
+     - 0 markers in both rounds
+     - ..
+     - `slice_second_read_layout.rst`

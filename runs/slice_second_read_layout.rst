@@ -129,7 +129,7 @@ um). The clock pin repair stays after routing for any register that a
 later stage moves; it has not yet run on this flow.
 
 Run of record at ``6508dab``
----------------------------
+----------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` started at 13:43 UTC in a clean
 clone at ``6508dab`` (8 threads). Its synthesis, floorplan and placement
@@ -178,3 +178,167 @@ Not run
 The slice views of the first layout were written, but no top, ECO, flat
 timing or hand-off was built on them, since the slice missed sign-off.
 The run at ``6508dab`` reached no sign-off.
+
+Second run: the macro row lowered
+---------------------------------
+
+The congestion that detoured the clock nets sat in the passage between
+the macro row and the quantile table, 6.1 um high with the row centred.
+East-west wiring of the north band crosses the middle of the slice only
+there, on M2 and M4, or over the table on M6, since the table blocks M1
+to M4. Three trials ran on 2026-12-26 from the synthesis of the run at
+``6508dab`` (RTL unchanged), each in a scratch clone of ``87e8852`` with
+its own build folder, and were judged at global route as before. All
+three keep the tree stage's far-register moves of ``6508dab``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - V3
+     - row centred; derating 0.25 on M2 and M3, 0.15 on M4 to M6 (the
+       clock layers), from the tree of the run at ``6508dab``; 4 threads
+     - 12 extra congestion iterations; global route's hold repair stuck
+       at -65.0 ps (``g_bank[2].collision_queue.entry[0][0]/SI``) after
+       340 rounds; stopped
+   * - V2
+     - row 8 um below the table (1.9 um south of centre), derating 0.25;
+       4 threads to global route, 11 in detailed routing
+     - 6 extra iterations, no detoured clock net, setup +0.5 ps, hold
+       repair met its 20 ps margin (400 endpoints, 415 buffers); detailed
+       routing 16,855, 2,536, 2,101, 71, 26, 20, 0 markers in 34 minutes;
+       the final report then stopped on PSM-0069: the memories' VDD pins
+       and M5 straps reached no VDD strap
+   * - V1
+     - row 12 um below the table (5.9 um south of centre), derating 0.25;
+       8 threads
+     - 7 extra iterations, no detoured clock net, setup +0.3 ps, hold
+       repair from 832 endpoints to +19.7 ps; continued as the run of
+       record below
+
+V3's stuck endpoint has the cause that trial C's had. In C, a probe of
+the global-route database put the capture clock of
+``g_bank[2].collision_queue.fill[0]`` through ``clkbuf_2_3_0_clk_regs``
+(12 loads, 93.3 fF) to a leaf buffer whose stage took 143.8 ps, against
+about 23 ps for a near leaf: a long clock wire on the routed estimate
+makes one leaf late, and hold buffers on its registers' scan inputs
+then run out of room.
+
+V2's grid fault comes from the M6 bands (``m6_reservation.tcl``). They
+cover the macro row's top and bottom 15.2 um and leave a 3.2 um gap in
+its middle, and the memories reach M6 only through the grid's straps in
+that gap. The straps come in VSS and VDD pairs every 5.4 um. With the
+row centred, the gap (44.064 to 47.232 um) held the pair at 44.649 to
+45.321 um. With V2's row the gap was 42.208 to 45.376 um, and pdngen
+left out the VDD strap at 45.033 to 45.321 um, 55 nm from the band's
+obstruction. With V1's row the gap is 38.176 to 41.344 um and holds the
+pair at 39.249 to 39.921 um. The floorplan checks of CI did not see
+this. ``make slice-ci-grid`` (``flow/ltm_slice/check_grid.tcl``,
+OpenROAD's ``check_power_grid`` with placed cells left out) now runs in
+CI: it fails on VDD on V2's floorplan database, passes on V1's, and
+fails on a copy of V1's without the VDD strap and its V5 vias in the
+gap.
+
+The flow of ``e9afb66`` places the row as V1 did (``macro_place.tcl``,
+clearance 12 um) and sets the platform's 0.25 in
+``pre_global_route.tcl``. The tree stage moved five registers that sat
+41.0 to 97.4 um from their leaves (two ``postcard.pick_port`` registers
+97.4 um away) before its repair, and its hold repair added 8,459
+buffers (7.2% of the cell area) to reach its 20 ps margin.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8`` ran in
+V1's clone, reset to ``e9afb66`` without touching the flow files, whose
+code was that of V1's stages, so the flow resumed at detailed routing (8
+threads): 19,365, 3,367, 2,998, 161, 26, 17, 17, 0 markers in 58
+minutes.
+
+The clock pin repair found no register to move, and the memory supply
+pads went in (6,500). Sign-off of that slice (``signoff-slice`` step,
+18:42 to 18:51 UTC) failed in three groups::
+
+  FAIL  electrical   9 of 13 items passed
+  FAIL  slack        35 of 36 items passed
+  FAIL  clocks       7 of 10 items passed
+  SIGNOFF FAIL ltm_slice (not signed off): 24 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - worst
+     - where
+   * - setup, func, SS
+     - 0 ps
+     - -19.8 ps, 28 endpoints
+     - ``pc_ready`` to ``postcard.pc_data[83]``
+   * - slew, SS / FF
+     - 320 ps
+     - 334 ps (1 pin) / 332 ps (22 pins)
+     - ``_38007_/A``; ``_56294_/B1``
+   * - port skew, SS / TT / FF
+     - 44.4 ps
+     - 57.3 / 61.8 / 66.3 ps (13 / 13 / 16 registers)
+     - ``event_in.lane_queue[5]``
+
+Hold, clock slew, DRC, LVS, IR drop and equivalence passed. The figures
+that ``--record`` wrote in the clone are of a failed run and were not
+committed.
+
+Causes, read on sign-off's extraction:
+
+- Port skew: the trunk buffer ``clkbuf_2_3__f_clk_regs`` stood in bank
+  2's channel at (117.0, 43.2) um, 69 um from the centre of its 16 leaf
+  buffers in the north-east. Its routed net (167 um, 62.4 fF) made the
+  far leaves' stages 120 to 153 ps at the slow corner, against 49 ps for
+  a leaf of another trunk, so the 268 registers under it were clocked
+  about 60 ps late. Thirteen of them are port registers (``ev_queue``,
+  ``ev_sojourn`` and ``timestamp`` inputs).
+- Slew and setup: ``net4399`` (60 loads from ``place4400``, a BUFx10)
+  reached 332 ps at its far loads, and its wire delay of 185 ps to
+  ``_56294_`` sat on the ``pc_ready`` paths. ``_00826_`` has three loads, one of
+  them an inverter 63 um from the register QN that drives the net;
+  ``_00827_``, the third net within 5 ps of the limit, also has three.
+- Moving the registers alone would not do: paths out of the 13 port
+  registers had 18.6 to 33 ps of hold, and paths into them 62.7 ps of
+  setup. Moving the whole trunk shifts only the paths that cross the
+  group's edge: 33.9 ps of setup into it and 58 ps of hold out of it
+  before the move.
+
+Timing repair stage
+-------------------
+
+``make slice-timing-fix`` (``flow/ltm_slice/timing_fix.tcl`` and
+``flow/ltm_slice/timing_repair.tcl``, commit ``ecceafa``) runs at the end
+of ``make slice-clock-fix`` in two rounds, each on sign-off's extraction
+of its start. Trial on the routed slice of the run at ``e9afb66``
+(scratch scripts of the same content, 11 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - sign-off on its result (``--only parasitics,slack,clocks,electrical``)
+   * - 1
+     - ``clkbuf_2_3__f_clk_regs`` moved 69.2 um to the centre of its
+       loads (158.82, 70.61 um); ``net4399`` split (30 of 60 loads to a
+       BUFx6f at their centre), ``_00826_`` and ``_00827_`` each given a
+       BUFx6f half way to their far load; 8 nets routed again, 0 markers
+     - clocks and electrical pass; setup -25.4 ps (5 endpoints,
+       ``g_bank[0].collision_queue.head_valid``), hold -25.0 ps at FF (42
+       endpoints, ``event_in.smp_timestamp[47]`` to
+       ``postcard.pick_timestamp[47]/SI``): the group moved about 60 ps
+       earlier, as the two margins above predicted
+   * - 2
+     - the resizer on round 1's extraction read the same -25.4 and -25.0
+       ps, repaired setup to +5.6 and hold to +5.3 ps (margins 5 ps) with
+       70 buffers and 11 resized cells; 145 nets routed again, 0 markers
+     - slack, clocks and electrical pass: setup +5.6 ps (SS), hold +3.7
+       ps (FF), +9.6 (TT), +19.5 (SS)
+
+Hold inside the slice is thinner than the release slice's (+7.3 ps), and
+flat timing has read hold in a block 4 to 6 ps worse than the block
+alone; flat timing of this slice has not run.
