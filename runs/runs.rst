@@ -431,3 +431,13 @@ file.
      - 0 markers in both rounds
      - ..
      - `slice_second_read_layout.rst`
+   * - slice of record, ``make signoff`` at ``ecceafa``
+     - slice, V1's clone reset to ``ecceafa``, ``SIGNOFF_FLAGS=--record``, 8 threads (11 in the repair stage's scripts)
+     - sign-off: SIGNOFF PASS (27 groups)
+     - +5.6 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0 after 7 extra iterations
+     - 0 violations; LVS pass
+     - 6,556.9
+     - `slice_second_read_layout.rst`

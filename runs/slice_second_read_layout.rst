@@ -1,5 +1,5 @@
-Slice layout of the second read path: first run
-================================================
+Slice layout of the second read path
+====================================
 
 The first layout of the mended bank (RTL of ``279e367``) missed sign-off.
 The slice flow ran from RTL to GDS on 2026-12-26 in a clean clone at
@@ -342,3 +342,53 @@ of its start. Trial on the routed slice of the run at ``e9afb66``
 Hold inside the slice is thinner than the release slice's (+7.3 ps), and
 flat timing has read hold in a block 4 to 6 ps worse than the block
 alone; flat timing of this slice has not run.
+
+Run of record at ``ecceafa``
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8`` ran
+again in the same clone, reset to ``ecceafa`` with the flow files
+re-dated, so the flow's stages resumed after detailed routing. Its
+``slice`` step (20:06 to 21:13 UTC, 67 minutes) ran the clock pin
+repair (no register moved), the memory supply pads (6,500) and the two
+rounds of ``make slice-timing-fix``, which logged the same moves, splits,
+slacks and counts as the trial (70 buffers, 11 resized cells, 145 nets
+routed again, 0 markers). ``slice-views`` took 1.6 minutes, and
+``signoff-slice`` 7.6 minutes::
+
+  SIGNOFF PASS ltm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - value
+   * - setup, SS / TT / FF (func)
+     - +5.6 / +108.0 / +148.8 ps
+   * - hold, SS / TT / FF
+     - +19.5 / +9.6 / +3.7 ps
+   * - port skew
+     - 32.0 ps (limit 44.4)
+   * - clock skew, clock slew
+     - 75.6 ps, 45.3 ps
+   * - IR drop
+     - 0.91% (6.4 mV)
+   * - DRC, LVS
+     - 0 violations, pass
+   * - cell area, utilisation
+     - 6,556.9 um2, 58.5%
+   * - power (sustained workload)
+     - 98.8 mW
+
+``--record`` wrote these figures to ``runs/signoff.csv``, committed with
+this record. ``signoff run --release`` was not run on this slice.
+
+.. image:: ltm_slice_lowered_row_route.png
+
+Picture: ``make slice-picture`` of the signed-off ``clockfix/6_final.odb``
+of this run (macro row with its two M6 bands, the quantile table north of
+it).
+
+After the slice's sign-off the run started the top and the slice ECO
+side by side at 21:23 UTC. Neither had finished when this record was
+written, so it holds no figure of the top, the ECOs or flat timing.

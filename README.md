@@ -11,20 +11,20 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-**The RTL of this commit has no signed-off layout yet.** Commit `70d666d` mended the bank's second read path
-(histogram reads at the sustained rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and
-its final form is the RTL of `279e367`, a change that a failing test asked for, so both levels and both ECOs must be
-built and signed off again. The first slice layout of that RTL (`make signoff SIGNOFF_FLAGS=--record` at `d288361`,
-2026-12-26) missed sign-off in slack, clocks and electrical: setup -29.3 ps, hold -119.1 ps, port skew 64.3 ps,
-clock slew 510 ps, all from clock nets that the global router took on long detours round the congested strip
-under the quantile table, and from hold buffers left on a register that was moved to another clock leaf after
-routing (`runs/slice_second_read_layout.rst`). The flow of `6508dab` derates global routing by 0.15 in place of
-0.25 and moves such registers before the tree stage's repair; a trial with the derating alone showed no detoured
-clock net at global route. `make signoff SIGNOFF_FLAGS=--record` at `6508dab` started at 13:43 UTC on 2026-12-26 in a clean clone
-(its detailed routing of the slice held at 67 markers after 25 iterations, where the first run reached 0 after 8, and the working session ended with the run there). No top, ECO or flat timing of this RTL has been built. Until a layout of it signs off, every layout figure in this file is of the RTL
-before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
+**The slice of the RTL of this commit is signed off; its top and both ECOs are not yet.** Commit `70d666d` mended
+the bank's second read path (histogram reads at the sustained rate, and the refresh of a bank's idle macro;
+`runs/second_read_path.rst`), and its final form is the RTL of `279e367`, so both levels and both ECOs are built
+and signed off again. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8` at `ecceafa` (2026-12-26)
+signed off the slice: **SIGNOFF PASS for `ltm_slice`** (27 groups; recorded in `runs/signoff.csv`): setup +5.6 ps,
+hold +3.7 ps, port skew 32.0 ps, IR drop 0.91%, DRC and LVS clean (`runs/slice_second_read_layout.rst`). Two
+changes got it there. The macro row now stands 12 um below the quantile table (`flow/ltm_slice/macro_place.tcl`),
+which took the clock detours out of global routing, and `make slice-timing-fix` repairs the routed slice against
+sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split for slew, then setup and hold).
+The same run then started the top and the slice ECO side by side at 21:23 UTC; neither had finished when this was
+written, so no top, ECO or flat timing of this RTL is signed off. Apart from this paragraph and the release table's
+first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
-runs with the memory supply pads"). Those databases were built on another machine and are not kept. The slice's
+runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
 rebuilt byte for byte from `ea00bb4` on 2026-12-25; the top of record (run top-L) came from several runs, and `make
 signoff` at `ea00bb4` builds another top. Release 1.0 is not declared (see Release 1.0). Both levels are built from this repository by `make`: the slice runs from RTL to
 GDS and through a full `signoff run`, and the top from its RTL and the slice's views to GDS. RTL freeze is declared:
@@ -86,7 +86,8 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 
 | item | state | figure and cause |
 | --- | --- | --- |
-| layouts of the RTL of this commit, all four configurations | not yet signed off | the second read path's mend (`70d666d`, final form `279e367`) changes the slice, so both levels and both ECOs are built again by `make signoff SIGNOFF_FLAGS=--record`. Its run at `d288361` (2026-12-26) stopped at the slice's sign-off: SIGNOFF FAIL in slack, clocks and electrical, from clock nets detoured round the congested strip under the quantile table. The run at `6508dab`, with a lighter global route derating, was in the slice's detailed routing at 67 markers when the session ended (`runs/slice_second_read_layout.rst`; `second_read_path` in `signoff/pending`) |
+| `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-26) | 27 groups, `--record`, by `make signoff SIGNOFF_FLAGS=--record` at `ecceafa`: setup +5.6 ps, hold +3.7 ps, port skew 32.0 ps, IR drop 0.91%, DRC and LVS clean; macro row 12 um below the quantile table and the routed timing repair (`runs/slice_second_read_layout.rst`). `--release` not run |
+| `ltm_top`, `ltm_slice_eco`, `ltm_top_eco` of the RTL of this commit, flat timing | not yet signed off | started by the same run at 21:23 UTC on 2026-12-26 after the slice's sign-off; not finished when this was written (`second_read_path` in `signoff/pending`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, and the run at `6508dab` was stopped in the slice's detailed routing by the session's end (`make_signoff` in `signoff/pending`) |
