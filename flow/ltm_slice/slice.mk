@@ -68,14 +68,18 @@ slice-supply-pads:
 	  $(SLICE_CLOCK_FIX_ORFS) run RUN_LOG_NAME_STEM=supply_pads RUN_SCRIPT=$(abspath flow/ltm_slice/supply_pads.tcl)
 	$(SLICE_CLOCK_FIX_ORFS) do-6_report do-gds
 
-# Timing repair of the routed slice against sign-off's extraction of it, in two rounds, each on the extraction of
-# its own start. First timing_fix.tcl: a clock trunk buffer far from its loads moves to their centre, and nets
-# near the slew limit are split. Then timing_repair.tcl: the resizer's setup and hold repair, since the trunk's
-# registers move in time. The stage starts from the supply pad stage's result, kept as timing_fix_start.odb so
-# that the stage can be run again alone, and ends with the variant's final report and GDS.
+# Timing repair of the routed slice against sign-off's extraction of it, in three rounds, each on the extraction
+# of its own start. First timing_fix.tcl: a clock trunk buffer far from its loads moves to their centre, and nets
+# near the slew limit are split. Then timing_trim.tcl: hold buffers that global route's repair strung on input
+# ports while that trunk's registers were late, and that now only cost setup, are taken out. Then
+# timing_repair.tcl: the resizer's setup and hold repair, since the trunk's registers move in time. The stage
+# starts from the supply pad stage's result, kept as timing_fix_start.odb so that the stage can be run again
+# alone, and ends with the variant's final report and GDS.
 SLICE_TIMING_FIX_START = $(SLICE_CLOCK_FIX_RESULTS)/timing_fix_start.odb
+SLICE_TIMING_TRIM_START = $(SLICE_CLOCK_FIX_RESULTS)/timing_trim_start.odb
 SLICE_TIMING_REPAIR_START = $(SLICE_CLOCK_FIX_RESULTS)/timing_repair_start.odb
 SLICE_TIMING_FIX_PARASITICS = $(SLICE_DIR)/timing_fix_parasitics
+SLICE_TIMING_TRIM_PARASITICS = $(SLICE_DIR)/timing_trim_parasitics
 SLICE_TIMING_REPAIR_PARASITICS = $(SLICE_DIR)/timing_repair_parasitics
 # A buffer that drives clock buffers moves when it stands further than this, in um, from their centre. The
 # trunk that broke port skew stood 69 um away; the next, 36.5 um (runs/slice_second_read_layout.rst).
@@ -83,6 +87,12 @@ SLICE_TIMING_FIX_TRUNK_REACH ?= 40
 # Margins of the second round's repairs, in ps, on sign-off's extraction of its start
 SLICE_TIMING_REPAIR_SETUP_MARGIN ?= 5
 SLICE_TIMING_REPAIR_HOLD_MARGIN ?= 5
+# The trim round works on input ports with less setup slack than this, in ps, and keeps at least this much hold
+# slack at each corner. Without the round, ev_queue and ev_sojourn asked the top for +87 to +100 ps of setup in
+# the slow view (run at ecceafa), against -25 to -66 ps in the views of the run at d288361 with the row centred,
+# and the top's ports into the slices missed setup by up to 68 ps.
+SLICE_TIMING_TRIM_SETUP ?= 100
+SLICE_TIMING_TRIM_HOLD_KEEP ?= 20
 .PHONY: slice-timing-fix
 slice-timing-fix:
 	test -f $(SLICE_TIMING_FIX_START) || cp $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb $(SLICE_TIMING_FIX_START)
@@ -94,6 +104,15 @@ slice-timing-fix:
 	  TIMING_FIX_SLEW_MAX_NETS=4 TIMING_FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_SL \
 	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=timing_fix \
 	  RUN_SCRIPT=$(abspath flow/ltm_slice/timing_fix.tcl)
+	$(SLICE_CLOCK_FIX_ORFS) do-6_report
+	cp $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb $(SLICE_TIMING_TRIM_START)
+	signoff run signoff/ltm_slice.toml --only parasitics -D odb=$(SLICE_TIMING_TRIM_START) \
+	  --out $(SLICE_TIMING_TRIM_PARASITICS)
+	TIMING_TRIM_START=$(abspath $(SLICE_TIMING_TRIM_START)) \
+	  TIMING_TRIM_SPEF=$(abspath $(SLICE_TIMING_TRIM_PARASITICS))/parasitics/{corner}.spef \
+	  TIMING_TRIM_SETUP=$(SLICE_TIMING_TRIM_SETUP) TIMING_TRIM_HOLD_KEEP=$(SLICE_TIMING_TRIM_HOLD_KEEP) \
+	  $(SLICE_CLOCK_FIX_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_LOG_NAME_STEM=timing_trim \
+	  RUN_SCRIPT=$(abspath flow/ltm_slice/timing_trim.tcl)
 	$(SLICE_CLOCK_FIX_ORFS) do-6_report
 	cp $(SLICE_CLOCK_FIX_RESULTS)/6_final.odb $(SLICE_TIMING_REPAIR_START)
 	signoff run signoff/ltm_slice.toml --only parasitics -D odb=$(SLICE_TIMING_REPAIR_START) \

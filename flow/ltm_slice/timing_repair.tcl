@@ -1,4 +1,5 @@
-# Setup and hold repair of the routed slice against sign-off's extraction, after the clock trunk move
+# Setup and hold repair of the routed slice against sign-off's extraction, after the clock trunk move and the
+# trim of input hold buffers (timing_trim.tcl)
 #
 # Moving the trunk buffer (timing_fix.tcl) made its 268 registers about 60 ps earlier, as the tree builder had
 # meant them. Global route's repairs had worked on the late clock, so paths into those registers lost setup and

@@ -152,7 +152,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make slice-place`, `make slice-route`, `make slice-final` | the slice flow to a stage |
 | `make slice-clock-fix` | the clock pin repair on the routed slice, whose result is the slice's final database |
 | `make slice-supply-pads` | the memory supply pads on the clock pin repair's database, then its final report and GDS (`flow/ltm_slice/supply_pads.tcl`; part of `make slice-clock-fix`) |
-| `make slice-timing-fix` | the timing repair on the padded slice against sign-off's extraction, in two rounds: a clock trunk buffer far from its leaves moved to their centre and nets near the slew limit split (`flow/ltm_slice/timing_fix.tcl`), then the resizer's setup and hold repair (`flow/ltm_slice/timing_repair.tcl`); only the changed nets are routed again (part of `make slice-clock-fix`) |
+| `make slice-timing-fix` | the timing repair on the padded slice against sign-off's extraction, in three rounds: a clock trunk buffer far from its leaves moved to their centre and nets near the slew limit split (`flow/ltm_slice/timing_fix.tcl`), then the hold buffers that the late trunk left on input ports with little setup slack taken out down to 20 ps of hold (`flow/ltm_slice/timing_trim.tcl`), then the resizer's setup and hold repair (`flow/ltm_slice/timing_repair.tcl`); only the changed nets are routed again (part of `make slice-clock-fix`) |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
 | `make top-timing-fix` | timing repair on the routed top against sign-off's extraction: threshold swaps that change no wire first (setup, slew, and hold by faster leaf buffers), then, only if sign-off's slack or electrical group fails on their result, a repair that places and routes cells; its result is the top's final database |
