@@ -431,7 +431,7 @@ file.
      - 0 markers in both rounds
      - ..
      - `slice_second_read_layout.rst`
-   * - slice of record, ``make signoff`` at ``ecceafa``
+   * - ``make signoff`` at ``ecceafa``
      - slice, V1's clone reset to ``ecceafa``, ``SIGNOFF_FLAGS=--record``, 8 threads (11 in the repair stage's scripts)
      - sign-off: SIGNOFF PASS (27 groups)
      - +5.6 (sign-off)
@@ -440,4 +440,34 @@ file.
      - 0 after 7 extra iterations
      - 0 violations; LVS pass
      - 6,556.9
+     - `slice_second_read_layout.rst`
+   * - top on the views of ``ecceafa`` (stopped)
+     - top, the same run resumed on 2026-12-26 at 23:50 UTC
+     - the top's threshold swap check: FAIL in slack (88 slice inputs and 5 packer paths), run stopped
+     - -68.3 (sign-off check)
+     - -2,489
+     - +3.5 (sign-off check)
+     - ..
+     - ..
+     - ..
+     - `slice_second_read_layout.rst`
+   * - trim round trial
+     - slice, round-1 result of the run at ``ecceafa``, scripts of ``5beba1d``, 11 threads
+     - sign-off ``--only parasitics,slack,clocks,electrical``: all four pass
+     - +6.8 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - ..
+     - 0 markers in both rounds
+     - ..
+     - `slice_second_read_layout.rst`
+   * - slice of record, trim round
+     - slice, the trial's result in a clean clone of ``5beba1d``, ``signoff run --record``
+     - sign-off: SIGNOFF PASS (27 groups)
+     - +6.8 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0 after 7 extra iterations
+     - 0 violations; LVS pass
+     - 6,543.2
      - `slice_second_read_layout.rst`

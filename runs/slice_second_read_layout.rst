@@ -343,8 +343,8 @@ Hold inside the slice is thinner than the release slice's (+7.3 ps), and
 flat timing has read hold in a block 4 to 6 ps worse than the block
 alone; flat timing of this slice has not run.
 
-Run of record at ``ecceafa``
-----------------------------
+Run at ``ecceafa``
+------------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8`` ran
 again in the same clone, reset to ``ecceafa`` with the flow files
@@ -390,5 +390,123 @@ of this run (macro row with its two M6 bands, the quantile table north of
 it).
 
 After the slice's sign-off the run started the top and the slice ECO
-side by side at 21:23 UTC. Neither had finished when this record was
-written, so it holds no figure of the top, the ECOs or flat timing.
+side by side at 21:23 UTC. The session's end stopped both; the same
+command resumed them in the same clone on 2026-12-26 at 23:50 UTC.
+
+The top on the views of the trunk move
+--------------------------------------
+
+The top's ``make top-timing-fix`` begins with threshold swaps and a
+sign-off check of them (``signoff run signoff/ltm_top.toml --only
+parasitics,slack,electrical``, ``vt_check.log``). On the slice views of
+this run it read::
+
+  FAIL  slack        29 of 30 items passed, 91 s
+          fail setup/func/SS: -0.06831 ns (at least 0), ev_sojourn[42] to g_slice[0].u_slice/ev_sojourn[42]; 93 of 10814 endpoints miss, by 2.489 ns in all
+
+88 of the 93 endpoints are slice inputs, 11 in each slice (``ev_queue``
+and ``ev_sojourn`` bits), and 5 are the packer's ``exp_tready`` paths
+(-37.8 ps), which the top's routed repair works on. Each failing slice
+path is a top input port, one input buffer and the slice pin: the top
+cannot shorten it. The slow view asked for +87 to +100 ps of setup at
+those pins, where the views of the run at ``d288361`` asked for -25 to
+-66 ps (``ev_sojourn[42]``: +99.7 ps against -62.5 ps).
+
+The slice's clock at those registers had not moved (``lane_sojourn[42]``
+253 ps after the slice's clock pin, 270 ps at ``d288361``); the data path
+had grown. From the port to ``event_in.lane_sojourn[42]`` the routed
+slice held eleven BUFx2 hold buffers (``hold5636`` to ``hold14751``, their
+numbers from four of the flow's hold repair passes) and its input buffer,
+and the port's setup slack at SS was 154 ps less than at ``d288361``. The slice's sign-off read those ports
+with 7.3 to 21 ps of setup at SS and 115 to 134 ps of hold at FF: global
+route's hold repair had worked while ``clkbuf_2_3__f_clk_regs`` stood
+69 um from its leaves and their registers were late, and the move in
+``timing_fix.tcl`` took that lateness away but left the buffers. The
+slice met its own port budgets; the top, whose clock reaches the slices
+ahead of its own registers, did not.
+
+The run was stopped there (about 00:00 UTC), in the top's routed repair and in
+the slice ECO's timing stage, since both would be built again on a
+changed slice.
+
+Trim round
+----------
+
+``flow/ltm_slice/timing_trim.tcl`` (commit ``5beba1d``) is a third
+round of ``make slice-timing-fix``, between the trunk move and the
+resizer's repair, on sign-off's extraction of its start. For each input
+port with less than 100 ps of setup, it walks the single-fanout buffer
+chain from the port and takes out the ``hold*`` buffers in order while
+the sum of their cell delays on the port's hold path stays at least 20
+ps below the port's hold slack at both loaded corners (SS and FF). A
+removed buffer's loads move onto its input net, that net is routed again
+on new guides, and the router's marker repair follows.
+
+Trial in the clone of the run at ``ecceafa`` on its round-1 result
+(``timing_repair_start.odb``, sign-off's extraction of it), scripts of
+``5beba1d``, 11 threads, 2026-12-27 00:13 to 01:06 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - result
+   * - trim
+     - 188 hold buffers out on 30 ports (``ev_queue`` 8 to 9 of 10 to 11
+       each, ``ev_sojourn[42]`` 9 of 11, ``timestamp[41]`` to ``[46]``,
+       ``rb_wdata[13]`` to ``[22]`` 6 of 6, ``rb_valid``, ``slice_id``),
+       100 to 205 ps of cell delay at SS per port; 54 nets routed again,
+       0 markers after 8 iterations; 20 minutes
+   * - repair
+     - read setup -25.2 ps and hold -25.1 ps (the trunk move's, as
+       before), repaired to +6.7 and +5.3 ps with 70 cells added and 4
+       resized, 132 nets routed again, 0 markers; 22 minutes
+   * - sign-off ``--only parasitics,slack,clocks,electrical``
+     - all four pass: setup +6.8 ps (SS), hold +3.3 ps (FF);
+       ``ev_sojourn[42]`` +203.9 ps of setup at SS (+7.3 before) and
+       +31.7 ps of hold at FF (+125.0 before)
+
+Slice of the trim round
+-----------------------
+
+The trial's result is what the stage of ``5beba1d`` builds from the same
+start, so the steps after the slice ran by hand on it, with the commands
+of ``make signoff``, in a clean clone of ``5beba1d`` whose build folder
+was a copy of the trial's (the top's and the ECO's folders removed):
+``make slice-views`` (2 minutes), then ``signoff run
+signoff/ltm_slice.toml --record`` (8.5 minutes)::
+
+  SIGNOFF PASS ltm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - value
+   * - setup, SS / TT / FF (func)
+     - +6.8 / +108.3 / +148.3 ps
+   * - hold, SS / TT / FF
+     - +19.5 / +9.6 / +3.3 ps
+   * - port skew
+     - 32.1 ps (limit 44.4)
+   * - clock skew, clock slew
+     - 75.7 ps, 45.3 ps
+   * - IR drop
+     - 0.91% (6.4 mV)
+   * - DRC, LVS
+     - 0 violations, pass
+   * - cell area, utilisation
+     - 6,543.2 um2, 58.5%
+   * - power (sustained workload)
+     - 98.7 mW
+
+``--record`` wrote these figures to ``runs/signoff.csv``, committed with
+this record; they replace the figures of the run at ``ecceafa``, whose
+slice the top could not meet. ``make signoff`` itself has not run at
+``5beba1d``: its step stamps hash the tracked files, so it would build
+the slice's last stages again from the routed database.
+
+.. image:: ltm_slice_trim_route.png
+
+Picture: ``make slice-picture`` of the signed-off ``clockfix/6_final.odb``
+of the trim round.

@@ -70,7 +70,7 @@ slice-supply-pads:
 
 # Timing repair of the routed slice against sign-off's extraction of it, in three rounds, each on the extraction
 # of its own start. First timing_fix.tcl: a clock trunk buffer far from its loads moves to their centre, and nets
-# near the slew limit are split. Then timing_trim.tcl: hold buffers that global route's repair strung on input
+# near the slew limit are split. Then timing_trim.tcl: hold buffers that the flow's hold repair strung on input
 # ports while that trunk's registers were late, and that now only cost setup, are taken out. Then
 # timing_repair.tcl: the resizer's setup and hold repair, since the trunk's registers move in time. The stage
 # starts from the supply pad stage's result, kept as timing_fix_start.odb so that the stage can be run again

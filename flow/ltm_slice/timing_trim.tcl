@@ -1,8 +1,8 @@
 # Hold buffers on input ports that the clock trunk move left in excess, on the routed slice against sign-off's
 # extraction
 #
-# Global route's hold repair worked on the registers of the misplaced trunk (timing_fix.tcl) while their clock
-# was late, and strung up to twelve hold buffers from an input port to its register. Once the trunk moved those
+# The flow's hold repair passes worked on the registers of the misplaced trunk (timing_fix.tcl) while their
+# clock was late, and strung up to eleven hold buffers from an input port to its register. Once the trunk moved those
 # paths kept 115 to 134 ps of hold at the fast corner and only 7 to 21 ps of setup at the slow one. The slice
 # still met its own port budgets, but its Liberty views then asked the top for data 150 ps earlier than before
 # the move, and the top missed setup into every slice by up to 68 ps on ev_queue and ev_sojourn

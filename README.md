@@ -14,14 +14,18 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 **The slice of the RTL of this commit is signed off; its top and both ECOs are not yet.** Commit `70d666d` mended
 the bank's second read path (histogram reads at the sustained rate, and the refresh of a bank's idle macro;
 `runs/second_read_path.rst`), and its final form is the RTL of `279e367`, so both levels and both ECOs are built
-and signed off again. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8` at `ecceafa` (2026-12-26)
-signed off the slice: **SIGNOFF PASS for `ltm_slice`** (27 groups; recorded in `runs/signoff.csv`): setup +5.6 ps,
-hold +3.7 ps, port skew 32.0 ps, IR drop 0.91%, DRC and LVS clean (`runs/slice_second_read_layout.rst`). Two
-changes got it there. The macro row now stands 12 um below the quantile table (`flow/ltm_slice/macro_place.tcl`),
-which took the clock detours out of global routing, and `make slice-timing-fix` repairs the routed slice against
-sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split for slew, then setup and hold).
-The same run then started the top and the slice ECO side by side at 21:23 UTC; neither had finished when this was
-written, so no top, ECO or flat timing of this RTL is signed off. Apart from this paragraph and the release table's
+and signed off again. The slice of this RTL is signed off: **SIGNOFF PASS for `ltm_slice`** (27 groups, `signoff
+run signoff/ltm_slice.toml --record` on 2026-12-27, recorded in `runs/signoff.csv`): setup +6.8 ps, hold +3.3 ps,
+port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean (`runs/slice_second_read_layout.rst`, "Slice of the trim
+round"). Three changes got it there. The macro row now stands 12 um below the quantile table
+(`flow/ltm_slice/macro_place.tcl`), which took the clock detours out of global routing; `make slice-timing-fix`
+repairs the routed slice against sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split
+for slew, then setup and hold); and its trim round (`flow/ltm_slice/timing_trim.tcl`, `5beba1d`) takes out the 188
+hold buffers that the flow had strung on input ports while that trunk was late. Without the trim the slice signed
+off at `ecceafa` (setup +5.6 ps, hold +3.7 ps), but its views asked the top for `ev_queue` and `ev_sojourn` 150 ps
+early and the top missed setup into every slice by 68 ps. The slice of record is the trim round's trial result,
+with the scripts of `5beba1d`; `make signoff` has not run at that commit, and the steps after the slice ran by hand
+with its commands. No top, ECO or flat timing of this RTL is signed off yet. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
 runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
@@ -86,11 +90,11 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 
 | item | state | figure and cause |
 | --- | --- | --- |
-| `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-26) | 27 groups, `--record`, by `make signoff SIGNOFF_FLAGS=--record` at `ecceafa`: setup +5.6 ps, hold +3.7 ps, port skew 32.0 ps, IR drop 0.91%, DRC and LVS clean; macro row 12 um below the quantile table and the routed timing repair (`runs/slice_second_read_layout.rst`). `--release` not run |
-| `ltm_top`, `ltm_slice_eco`, `ltm_top_eco` of the RTL of this commit, flat timing | not yet signed off | started by the same run at 21:23 UTC on 2026-12-26 after the slice's sign-off; not finished when this was written (`second_read_path` in `signoff/pending`) |
+| `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 27 groups, `signoff run --record` on the slice of the trim round (scripts of `5beba1d`): setup +6.8 ps, hold +3.3 ps, port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean; macro row 12 um below the quantile table and the routed timing repair in three rounds (`runs/slice_second_read_layout.rst`). The slice of `make signoff` at `ecceafa` (without the trim) also passed, but the top could not meet its views. `--release` not run |
+| `ltm_top`, `ltm_slice_eco`, `ltm_top_eco` of the RTL of this commit, flat timing | not yet signed off | started on the trim round's slice at 01:23 UTC on 2026-12-27; not finished when this was written (`second_read_path` in `signoff/pending`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
-| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, and the run at `6508dab` was stopped in the slice's detailed routing by the session's end (`make_signoff` in `signoff/pending`) |
+| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, and the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views. At `5beba1d` the steps after the slice ran by hand with make signoff's commands (`make_signoff` in `signoff/pending`) |
 | the slice ECO that `make` builds, RTL before the mend | signed off but for the record | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, so a rebuild routed another way; `eco/slice_eco.tcl` now sorts them by name. The form that it builds (same patch; 1.98% changed, bank loop +4.3 ps) passes every design group of its sign-off, 29 (setup +4.2 ps, hold +3.6 ps, DRC, LVS, frozen), and fails only the `record` check against the eighth form's recorded 2.04%. It becomes the form of record through make signoff's `--record` sign-off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`, "A slice ECO built by the fixed script") |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
