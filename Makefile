@@ -94,9 +94,11 @@ signoff-branch-slice-eco:
 # (The touch-up's 6_final.odb is the slew stage's start and is rewritten by it, so it is no output of the touch-up's
 # step: the step's stamp would not match it on a resume.)
 	$(STEP) eco-slice-touchup --after eco-slice-timing -- $(MAKE) eco-slice-touchup
-	$(STEP) eco-slice-slew --after eco-slice-touchup --out $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/6_final.gds -- \
-	  $(MAKE) eco-slice-slew
-	$(STEP) eco-slice-report --after eco-slice-slew -- $(MAKE) eco-slice-report
+# (Likewise the slew stage's 6_final.odb is the hold stage's start and is rewritten by it.)
+	$(STEP) eco-slice-slew --after eco-slice-touchup -- $(MAKE) eco-slice-slew
+	$(STEP) eco-slice-hold --after eco-slice-slew --out $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/6_final.gds -- \
+	  $(MAKE) eco-slice-hold
+	$(STEP) eco-slice-report --after eco-slice-hold -- $(MAKE) eco-slice-report
 	$(STEP) slice-eco-signoff --after eco-slice-report --out $(ECO_SLICE_SIGNOFF)/parasitics/SS.spef \
 	  $(ECO_SLICE_SIGNOFF)/parasitics/FF.spef -- \
 	  signoff run signoff/ltm_slice_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SLICE_SIGNOFF)

@@ -36,6 +36,7 @@ slice-overflow-eco: eco-slice-layout
 	$(MAKE) eco-slice-timing
 	$(MAKE) eco-slice-touchup
 	$(MAKE) eco-slice-slew
+	$(MAKE) eco-slice-hold
 	$(MAKE) eco-slice-report
 
 eco-slice-synth: eco-sources
@@ -158,6 +159,7 @@ ECO_TOUCHUP_PARASITICS = $(ECO_SLICE_DIR)/touchup_parasitics
 .PHONY: eco-slice-slew
 eco-slice-slew:
 	test -f $(ECO_SLICE_RESULTS)/6_final.odb
+	rm -f $(ECO_SLICE_RESULTS)/hold_start.odb
 	test -f $(ECO_SLICE_RESULTS)/touchup.odb || cp $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/touchup.odb
 	signoff run signoff/ltm_slice_eco.toml --only parasitics -D odb=$(ECO_SLICE_RESULTS)/touchup.odb \
 	  --out $(ECO_TOUCHUP_PARASITICS)
@@ -177,6 +179,23 @@ eco-slice-supply-pads:
 	SUPPLY_PADS_START=$(abspath $(ECO_SLICE_RESULTS)/6_1_fill.odb) \
 	  $(call ECO_FIX_RUN,supply_pads,flow/ltm_slice/supply_pads.tcl)
 	$(ECO_FIX_ORFS) do-6_report do-gds
+
+# Last hold repair on the slew stage's result against sign-off's extraction of it, to ECO_HOLD_FIX_MARGIN (ps),
+# without breaking setup (eco/slice_hold_fix.tcl), then the supply pads, final report and GDS. It starts from the
+# slew stage's result, kept as hold_start.odb, so that it can be run again alone.
+ECO_HOLD_FIX_MARGIN ?= 2
+ECO_HOLD_PARASITICS = $(ECO_SLICE_DIR)/hold_parasitics
+.PHONY: eco-slice-hold
+eco-slice-hold:
+	test -f $(ECO_SLICE_RESULTS)/6_final.odb
+	test -f $(ECO_SLICE_RESULTS)/hold_start.odb || cp $(ECO_SLICE_RESULTS)/6_final.odb $(ECO_SLICE_RESULTS)/hold_start.odb
+	signoff run signoff/ltm_slice_eco.toml --only parasitics -D odb=$(ECO_SLICE_RESULTS)/hold_start.odb \
+	  --out $(ECO_HOLD_PARASITICS)
+	ECO_HOLD_START=$(abspath $(ECO_SLICE_RESULTS)/hold_start.odb) \
+	  ECO_HOLD_SPEF=$(abspath $(ECO_HOLD_PARASITICS))/parasitics/{corner}.spef ECO_SDC=$(abspath eco/flow.sdc) \
+	  ECO_HOLD_FIX_MARGIN=$(ECO_HOLD_FIX_MARGIN) \
+	  $(call ECO_FIX_RUN,slice_hold_fix,eco/slice_hold_fix.tcl) NUM_CORES=$(ECO_ROUTE_THREADS)
+	$(MAKE) eco-slice-supply-pads
 
 # Instances changed against the signed-off slice, and the bank loop's slack before and after at the slow
 # corner, each on its own extraction: sign-off's of the start, the final report's of the ECO.

@@ -471,3 +471,43 @@ file.
      - 0 violations; LVS pass
      - 6,543.2
      - `slice_second_read_layout.rst`
+   * - top of the trim round's slice
+     - top, clean clone of ``5beba1d`` with the trim trial's build, ``make top-timing-fix`` then ``signoff run --record``, 8 threads
+     - sign-off: SIGNOFF PASS (28 groups)
+     - +8.4 (sign-off)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 markers after 35 iterations; DRC (324 windows) and LVS pass
+     - 3,586.2
+     - `top_second_read.rst`
+   * - slice ECO, first sign-off
+     - slice ECO, same clone, ``make eco-slice-layout`` to ``eco-slice-report`` then ``signoff run --record``
+     - sign-off: SIGNOFF FAIL in slack (hold -0.68 ps at one scan input, FF)
+     - +2.7 (sign-off)
+     - 0
+     - -0.7 (sign-off, FF)
+     - ..
+     - 0 markers; DRC and LVS pass
+     - 6,643.8
+     - `top_second_read.rst`
+   * - slice ECO with the hold stage
+     - slice ECO, ``make eco-slice-hold`` (one hold buffer), ``eco-slice-report``, ``signoff run --record``
+     - sign-off: SIGNOFF PASS (28 groups)
+     - +2.7 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - ..
+     - 0 markers; DRC and LVS pass
+     - 6,643.9
+     - `top_second_read.rst`
+   * - flat timing, top and slice of the trim round
+     - ``make flat-timing`` on both sign-off extractions
+     - FAIL: hold inside the slices at FF
+     - +5.5 (flat)
+     - 0
+     - -1.5 (flat, FF)
+     - ..
+     - ..
+     - ..
+     - `top_second_read.rst`

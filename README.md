@@ -11,21 +11,25 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-**The slice of the RTL of this commit is signed off; its top and both ECOs are not yet.** Commit `70d666d` mended
-the bank's second read path (histogram reads at the sustained rate, and the refresh of a bank's idle macro;
-`runs/second_read_path.rst`), and its final form is the RTL of `279e367`, so both levels and both ECOs are built
-and signed off again. The slice of this RTL is signed off: **SIGNOFF PASS for `ltm_slice`** (27 groups, `signoff
-run signoff/ltm_slice.toml --record` on 2026-12-27, recorded in `runs/signoff.csv`): setup +6.8 ps, hold +3.3 ps,
-port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean (`runs/slice_second_read_layout.rst`, "Slice of the trim
-round"). Three changes got it there. The macro row now stands 12 um below the quantile table
-(`flow/ltm_slice/macro_place.tcl`), which took the clock detours out of global routing; `make slice-timing-fix`
-repairs the routed slice against sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split
-for slew, then setup and hold); and its trim round (`flow/ltm_slice/timing_trim.tcl`, `5beba1d`) takes out the 188
-hold buffers that the flow had strung on input ports while that trunk was late. Without the trim the slice signed
-off at `ecceafa` (setup +5.6 ps, hold +3.7 ps), but its views asked the top for `ev_queue` and `ev_sojourn` 150 ps
-early and the top missed setup into every slice by 68 ps. The slice of record is the trim round's trial result,
-with the scripts of `5beba1d`; `make signoff` has not run at that commit, and the steps after the slice ran by hand
-with its commands. No top, ECO or flat timing of this RTL is signed off yet. Apart from this paragraph and the release table's
+**The slice, the top and the slice ECO of the RTL of this commit are signed off; flat timing misses hold by 1.5 ps
+inside the slices, and the top ECO is not signed off yet.** Commit `70d666d` mended the bank's second read path
+(histogram reads at the sustained rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and
+its final form is the RTL of `279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27,
+each with `signoff run --record` (figures in `runs/signoff.csv`): **SIGNOFF PASS for `ltm_slice`** (27 groups;
+setup +6.8 ps, hold +3.3 ps, port skew 32.1 ps, IR drop 0.91%; `runs/slice_second_read_layout.rst`, "Slice of the
+trim round"), **SIGNOFF PASS for `ltm_top`** (28 groups; setup +8.4 ps, hold +1.5 ps, IR drop 1.82%, DRC clean in
+324 windows) and **SIGNOFF PASS for `ltm_slice_eco`** (28 groups; setup +2.7 ps, hold +2.4 ps, 2.03% of the
+instances changed; both in `runs/top_second_read.rst`). Four changes got there. The macro row now stands 12 um below
+the quantile table (`flow/ltm_slice/macro_place.tcl`), which took the clock detours out of global routing; `make
+slice-timing-fix` repairs the routed slice against sign-off's extraction (a clock trunk buffer moved to its leaves,
+three nets split for slew, then setup and hold); its trim round (`flow/ltm_slice/timing_trim.tcl`, `5beba1d`) takes
+out the 188 hold buffers that the flow had strung on input ports while that trunk was late, without which the top
+missed setup into every slice by 68 ps; and `make eco-slice-hold` (`eco/slice_hold_fix.tcl`) repairs the slice
+ECO's last hold miss (-0.7 ps at one scan input) after routing. `make flat-timing` on the signed-off top and slice
+FAILS: hold -1.5 ps at the fast corner inside each slice, on paths that the slice alone reads 4.8 to 4.9 ps better,
+so the slice's hold margin must grow (`flat_timing` in `signoff/pending`). These databases were built by the steps
+of `make signoff` run by hand, from the trim round's trial result (scripts of `5beba1d`, the hold stage of this
+commit); `make signoff` itself has not run at these commits. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
 runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
@@ -91,7 +95,10 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | item | state | figure and cause |
 | --- | --- | --- |
 | `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 27 groups, `signoff run --record` on the slice of the trim round (scripts of `5beba1d`): setup +6.8 ps, hold +3.3 ps, port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean; macro row 12 um below the quantile table and the routed timing repair in three rounds (`runs/slice_second_read_layout.rst`). The slice of `make signoff` at `ecceafa` (without the trim) also passed, but the top could not meet its views. `--release` not run |
-| `ltm_top`, `ltm_slice_eco`, `ltm_top_eco` of the RTL of this commit, flat timing | not yet signed off | started on the trim round's slice at 01:23 UTC on 2026-12-27; not finished when this was written (`second_read_path` in `signoff/pending`) |
+| `ltm_top` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record` on the top built by `make top-timing-fix` on the trim round's slice views: setup +8.4 ps, hold +1.5 ps (FF, on the slice's views), port skew 27.3 ps, IR drop 1.82%, DRC clean in 324 of 1,617 windows, LVS, equivalence, gate-level simulation and mutants pass (`runs/top_second_read.rst`). `--release` not run |
+| `ltm_slice_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record`, after `make eco-slice-hold` added one hold buffer: setup +2.7 ps, hold +2.4 ps, 2.03% of the instances changed, bank loop +11.3 ps at SS, DRC, LVS and frozen pass (`runs/top_second_read.rst`). Its first sign-off, without the hold stage, failed hold by 0.68 ps at one scan input. `--release` not run |
+| flat timing of the top and slice of the RTL of this commit | FAIL (2026-12-27) | `make flat-timing`: hold -1.5 ps at FF inside every slice (`issue_word[6]`, 11 endpoints a slice), setup +5.5 ps, the ports and slice edges pass; the slice alone reads those paths 4.8 to 4.9 ps better (`flat_timing` in `signoff/pending`) |
+| `ltm_top_eco` of the RTL of this commit, flat timing of the ECO | not signed off | the top's ECO was running when this was written (`second_read_path` in `signoff/pending`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, and the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views. At `5beba1d` the steps after the slice ran by hand with make signoff's commands (`make_signoff` in `signoff/pending`) |
@@ -167,6 +174,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make eco-slice-touchup` | setup repair of the routed ECO by threshold swaps alone, on sign-off's extraction; no wire changes (`eco/slice_touchup.tcl`, `eco/threshold_swap.tcl`) |
 | `make eco-slice-slew` | a buffer for the far loads of each net within 5 ps of the slew limit, only its nets routed again (`eco/slice_slew_fix.tcl`) |
 | `make eco-slice-supply-pads` | the memory supply pads on the slice ECO's slew stage result, then its final report and GDS (part of `make eco-slice-slew`) |
+| `make eco-slice-hold` | the last hold repair of the slice ECO: the resizer on sign-off's extraction of the slew stage's result to 2 ps, only the new cells' nets routed again, then the supply pads, final report and GDS (`eco/slice_hold_fix.tcl`) |
 | `make top-gds`, `make top-eco-gds` | the top's or the changed top's GDS merged again with the slice's current GDS, after a slice change that leaves its views as they were |
 | `make top-overflow-eco` | the changed slice's views, and the top's ECO on them: threshold swaps alone where the slices' paths miss (`eco/top_eco.tcl`) |
 | `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
