@@ -182,8 +182,10 @@ eco-slice-supply-pads:
 
 # Last hold repair on the slew stage's result against sign-off's extraction of it, to ECO_HOLD_FIX_MARGIN (ps),
 # without breaking setup (eco/slice_hold_fix.tcl), then the supply pads, final report and GDS. It starts from the
-# slew stage's result, kept as hold_start.odb, so that it can be run again alone.
-ECO_HOLD_FIX_MARGIN ?= 2
+# slew stage's result, kept as hold_start.odb, so that it can be run again alone. The margin leaves room for
+# flat timing, which read hold inside the slices about 4.9 ps worse than a slice alone (runs/top_second_read.rst);
+# the stage ran with 2 ps on the ECO of record, and has not run with 8.
+ECO_HOLD_FIX_MARGIN ?= 8
 ECO_HOLD_PARASITICS = $(ECO_SLICE_DIR)/hold_parasitics
 .PHONY: eco-slice-hold
 eco-slice-hold:

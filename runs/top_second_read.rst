@@ -170,3 +170,18 @@ the slice alone on every one of them. The slice's repair round kept a
 slice needs about 5 ps more than flat timing's offset. The ports and the
 slices' edges pass (the top's repair keeps its margins there,
 ``runs/top_fourth_run.rst``).
+
+Trial of a 10 ps hold margin: the slice's repair round
+(``flow/ltm_slice/timing_repair.tcl``) ran again on the trim round's
+result and its extraction, in a scratch clone with
+``TIMING_REPAIR_HOLD_MARGIN=10`` (11 threads, 2026-12-27 04:41 to 05:15
+UTC). It read setup -25.2 and hold -25.1 ps as before, repaired them to
++6.7 and +10.4 ps with 98 cells added and 4 resized, routed 173 nets again
+(0 markers), and sign-off ``--only parasitics,slack,clocks,electrical``
+passed: setup +6.8 ps (SS), hold +8.0 / +17.8 / +28.3 ps (FF / TT / SS),
+port skew 32.1 ps. At FF it read ``issue_word[6]`` at +13.9 ps,
+``postcard.store[1][92]/SI`` at +8.0, ``pick_sojourn[17]/SI`` at +15.8
+and ``pick_timestamp[29]`` at +14.1. The flow's margin is now 10 ps
+(``SLICE_TIMING_REPAIR_HOLD_MARGIN``), and the slice ECO's hold stage's 8
+ps (``ECO_HOLD_FIX_MARGIN``, not run with 8). No slice, top or ECO with
+these margins has been built through sign-off or timed flat.

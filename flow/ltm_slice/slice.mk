@@ -84,9 +84,11 @@ SLICE_TIMING_REPAIR_PARASITICS = $(SLICE_DIR)/timing_repair_parasitics
 # A buffer that drives clock buffers moves when it stands further than this, in um, from their centre. The
 # trunk that broke port skew stood 69 um away; the next, 36.5 um (runs/slice_second_read_layout.rst).
 SLICE_TIMING_FIX_TRUNK_REACH ?= 40
-# Margins of the second round's repairs, in ps, on sign-off's extraction of its start
+# Margins of the repair round, in ps, on sign-off's extraction of its start. Flat timing of the top with the
+# slices read hold inside each slice 4.8 to 4.9 ps worse than the slice alone, and a 5 ps margin left +3.3 ps
+# after routing (flat -1.5 ps); a 10 ps margin left +8.0 ps in a trial (runs/top_second_read.rst).
 SLICE_TIMING_REPAIR_SETUP_MARGIN ?= 5
-SLICE_TIMING_REPAIR_HOLD_MARGIN ?= 5
+SLICE_TIMING_REPAIR_HOLD_MARGIN ?= 10
 # The trim round works on input ports with less setup slack than this, in ps, and keeps at least this much hold
 # slack at each corner. Without the round, ev_queue and ev_sojourn asked the top for +87 to +100 ps of setup in
 # the slow view (run at ecceafa), against -25 to -66 ps in the views of the run at d288361 with the row centred,

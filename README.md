@@ -27,7 +27,9 @@ out the 188 hold buffers that the flow had strung on input ports while that trun
 missed setup into every slice by 68 ps; and `make eco-slice-hold` (`eco/slice_hold_fix.tcl`) repairs the slice
 ECO's last hold miss (-0.7 ps at one scan input) after routing. `make flat-timing` on the signed-off top and slice
 FAILS: hold -1.5 ps at the fast corner inside each slice, on paths that the slice alone reads 4.8 to 4.9 ps better,
-so the slice's hold margin must grow (`flat_timing` in `signoff/pending`). These databases were built by the steps
+so this commit raises the slice's repair margin from 5 to 10 ps (+8.0 ps of hold in a trial on the same slice;
+not yet built into a signed-off slice) and the ECO hold stage's from 2 to 8 ps (`flat_timing` in
+`signoff/pending`). These databases were built by the steps
 of `make signoff` run by hand, from the trim round's trial result (scripts of `5beba1d`, the hold stage of this
 commit); `make signoff` itself has not run at these commits. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
@@ -174,7 +176,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make eco-slice-touchup` | setup repair of the routed ECO by threshold swaps alone, on sign-off's extraction; no wire changes (`eco/slice_touchup.tcl`, `eco/threshold_swap.tcl`) |
 | `make eco-slice-slew` | a buffer for the far loads of each net within 5 ps of the slew limit, only its nets routed again (`eco/slice_slew_fix.tcl`) |
 | `make eco-slice-supply-pads` | the memory supply pads on the slice ECO's slew stage result, then its final report and GDS (part of `make eco-slice-slew`) |
-| `make eco-slice-hold` | the last hold repair of the slice ECO: the resizer on sign-off's extraction of the slew stage's result to 2 ps, only the new cells' nets routed again, then the supply pads, final report and GDS (`eco/slice_hold_fix.tcl`) |
+| `make eco-slice-hold` | the last hold repair of the slice ECO: the resizer on sign-off's extraction of the slew stage's result to 8 ps (2 ps on the ECO of record), only the new cells' nets routed again, then the supply pads, final report and GDS (`eco/slice_hold_fix.tcl`) |
 | `make top-gds`, `make top-eco-gds` | the top's or the changed top's GDS merged again with the slice's current GDS, after a slice change that leaves its views as they were |
 | `make top-overflow-eco` | the changed slice's views, and the top's ECO on them: threshold swaps alone where the slices' paths miss (`eco/top_eco.tcl`) |
 | `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
