@@ -11,8 +11,8 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-**The slice, the top and the slice ECO of the RTL of this commit are signed off; flat timing misses hold by 1.5 ps
-inside the slices, and the top ECO is not signed off yet.** Commit `70d666d` mended the bank's second read path
+**The RTL of this commit has a signed-off slice, top and slice ECO, built with the flow before this commit's hold
+margins; flat timing of them misses hold by 1.5 ps inside the slices, and the top ECO is not signed off yet.** Commit `70d666d` mended the bank's second read path
 (histogram reads at the sustained rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and
 its final form is the RTL of `279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27,
 each with `signoff run --record` (figures in `runs/signoff.csv`): **SIGNOFF PASS for `ltm_slice`** (27 groups;
@@ -30,8 +30,8 @@ FAILS: hold -1.5 ps at the fast corner inside each slice, on paths that the slic
 so this commit raises the slice's repair margin from 5 to 10 ps (+8.0 ps of hold in a trial on the same slice;
 not yet built into a signed-off slice) and the ECO hold stage's from 2 to 8 ps (`flat_timing` in
 `signoff/pending`). These databases were built by the steps
-of `make signoff` run by hand, from the trim round's trial result (scripts of `5beba1d`, the hold stage of this
-commit); `make signoff` itself has not run at these commits. Apart from this paragraph and the release table's
+of `make signoff` run by hand, from the trim round's trial result (scripts of `5beba1d`, and the hold stage of `fee4582`
+with its 2 ps margin); `make signoff` itself has not run at these commits. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
 runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
