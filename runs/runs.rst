@@ -501,6 +501,16 @@ file.
      - 0 markers; DRC and LVS pass
      - 6,643.9
      - `top_second_read.rst`
+   * - top ECO
+     - top ECO, same clone, ``make top-overflow-eco`` then ``signoff run --record``
+     - sign-off: SIGNOFF PASS (29 groups)
+     - +8.4 (sign-off)
+     - 0
+     - +1.5 (sign-off, FF)
+     - ..
+     - DRC and LVS pass
+     - 3,586.2
+     - `top_second_read.rst`
    * - flat timing, top and slice of the trim round
      - ``make flat-timing`` on both sign-off extractions
      - FAIL: hold inside the slices at FF

@@ -55,17 +55,17 @@ ltm_top_eco,bench_postcard_latency_cycles,11
 ltm_top_eco,bench_slice_updates_per_clock,4
 ltm_top_eco,bench_workload_end_ns,15917.8
 ltm_top_eco,bench_workload_start_ns,1368.9
-ltm_top_eco,cell_area_um2,3718.91
+ltm_top_eco,cell_area_um2,3586.16
 ltm_top_eco,core_area_um2,152734
 ltm_top_eco,die_area_um2,154818
-ltm_top_eco,eco_changed_pct,0.0184447
+ltm_top_eco,eco_changed_pct,0.0147558
 ltm_top_eco,excepted_endpoints,348
 ltm_top_eco,exceptions,12
-ltm_top_eco,hold_slack_ns,0.005961
+ltm_top_eco,hold_slack_ns,0.001482
 ltm_top_eco,max_delays_ns,0.888
 ltm_top_eco,period_ns,0.888
-ltm_top_eco,power_mw,799.272
-ltm_top_eco,setup_slack_ns,0.003424
+ltm_top_eco,power_mw,805.811
+ltm_top_eco,setup_slack_ns,0.008389
 ltm_top_eco,synth_cells,13473
 ltm_top_eco,timed_endpoints,22986
-ltm_top_eco,wire_length_um,298512
+ltm_top_eco,wire_length_um,285493

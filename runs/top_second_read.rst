@@ -129,6 +129,27 @@ slice ECO's hold of +2.4 ps at FF is below flat timing's offset of about
 4.9 ps (above), so flat timing of the changed top may miss hold inside
 the changed slices as it did inside the slices.
 
+Top ECO
+-------
+
+``make top-overflow-eco`` (12 minutes, from 04:50 UTC) wrote the changed
+slice's views and timed the signed-off top on them: the slow corner's setup
+through the slice pins read -11.8 ps, and 4 threshold swaps
+(``hold11371`` and ``hold12318`` to HB4xp67 SLVT, ``input4786`` and
+``input4845`` to HB3xp67 SLVT; their 8 signal pins keep their wires) took
+it to +4.1 ps, hold through the slice pins +11.9 ps (SS) and +12.9 ps
+(FF). ``signoff run signoff/ltm_top_eco.toml --record`` (46 minutes, DRC
+39 of them)::
+
+  SIGNOFF PASS ltm_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Setup +8.4 ps, hold +11.9 / +10.3 / +1.5 ps (SS / TT / FF, on the changed
+slice's views), 0.015% of the top's instances changed, IR drop 1.82%, DRC
+clean, frozen, levels (on the slice ECO's sign-off) and goals pass.
+``--record`` wrote the figures to ``runs/signoff.csv``. Flat timing of the
+changed top with the changed slices (``make flat-timing-eco``) started
+after it and had not finished when this record was written.
+
 Flat timing of the top and the slice
 ------------------------------------
 
