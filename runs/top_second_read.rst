@@ -132,14 +132,14 @@ the changed slices as it did inside the slices.
 Top ECO
 -------
 
-``make top-overflow-eco`` (12 minutes, from 04:50 UTC) wrote the changed
+``make top-overflow-eco`` (11 minutes, from 04:52 UTC) wrote the changed
 slice's views and timed the signed-off top on them: the slow corner's setup
 through the slice pins read -11.8 ps, and 4 threshold swaps
 (``hold11371`` and ``hold12318`` to HB4xp67 SLVT, ``input4786`` and
 ``input4845`` to HB3xp67 SLVT; their 8 signal pins keep their wires) took
 it to +4.1 ps, hold through the slice pins +11.9 ps (SS) and +12.9 ps
-(FF). ``signoff run signoff/ltm_top_eco.toml --record`` (46 minutes, DRC
-39 of them)::
+(FF). ``signoff run signoff/ltm_top_eco.toml --record`` (39 minutes, most
+of them in DRC)::
 
   SIGNOFF PASS ltm_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
