@@ -521,3 +521,13 @@ file.
      - ..
      - ..
      - `top_second_read.rst`
+   * - flat timing of the ECO
+     - ``make flat-timing-eco`` on the sign-off extractions of the top ECO and slice ECO
+     - FAIL: hold inside the changed slices at FF
+     - +2.7 (flat)
+     - 0
+     - -2.5 (flat, FF)
+     - ..
+     - ..
+     - ..
+     - `top_second_read.rst`

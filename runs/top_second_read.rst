@@ -146,9 +146,19 @@ of them in DRC)::
 Setup +8.4 ps, hold +11.9 / +10.3 / +1.5 ps (SS / TT / FF, on the changed
 slice's views), 0.015% of the top's instances changed, IR drop 1.82%, DRC
 clean, frozen, levels (on the slice ECO's sign-off) and goals pass.
-``--record`` wrote the figures to ``runs/signoff.csv``. Flat timing of the
-changed top with the changed slices (``make flat-timing-eco``) started
-after it and had not finished when this record was written.
+``--record`` wrote the figures to ``runs/signoff.csv``.
+
+``make flat-timing-eco`` (23 minutes) then timed the changed top with the
+eight changed slices flat, on sign-off's extraction of each::
+
+  flat_timing: hold misses by 2.5 ps in func at fast (g_slice[0].u_slice/g_bank[2].collision_queue.entry[0][5]$_DFFE_PP_/QN to g_slice[0].u_slice/g_bank[2].histogram_bank.issue_word[3]$_DFF_P_/D)
+  flat_timing: hold misses by 2.5 ps in shift at fast (the same path)
+  flat_timing FAIL: 2 problems
+
+Setup +2.7 ps (SS), hold +12.6 ps at SS and -2.5 ps at FF (TNS -14.1
+ps), ports +1.5 ps and slice edges +11.0 ps of hold at FF. The slice ECO's
+sign-off read ``issue_word[3]`` at +2.3 ps: the same offset as before the
+ECO (next section).
 
 Flat timing of the top and the slice
 ------------------------------------

@@ -12,7 +12,7 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 ## Status
 
 **The RTL of this commit has a signed-off slice, top and slice ECO, built with the flow before this commit's hold
-margins, and a signed-off top ECO; flat timing of them misses hold by 1.5 ps inside the slices.** Commit `70d666d` mended the bank's second read path
+margins, and a signed-off top ECO; flat timing of them misses hold inside the slices, by 1.5 ps before the ECO and 2.5 ps after it.** Commit `70d666d` mended the bank's second read path
 (histogram reads at the sustained rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and
 its final form is the RTL of `279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27,
 each with `signoff run --record` (figures in `runs/signoff.csv`): **SIGNOFF PASS for `ltm_slice`** (27 groups;
@@ -102,7 +102,7 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | `ltm_slice_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record`, after `make eco-slice-hold` added one hold buffer: setup +2.7 ps, hold +2.4 ps, 2.03% of the instances changed, bank loop +11.3 ps at SS, DRC, LVS and frozen pass (`runs/top_second_read.rst`). Its first sign-off, without the hold stage, failed hold by 0.68 ps at one scan input. `--release` not run |
 | flat timing of the top and slice of the RTL of this commit | FAIL (2026-12-27) | `make flat-timing`: hold -1.5 ps at FF inside every slice (`issue_word[6]`, 11 endpoints a slice), setup +5.5 ps, the ports and slice edges pass; the slice alone reads those paths 4.8 to 4.9 ps better (`flat_timing` in `signoff/pending`) |
 | `ltm_top_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 29 groups, `signoff run --record` after `make top-overflow-eco` (4 threshold swaps, no wire changed): setup +8.4 ps, hold +1.5 ps, 0.015% changed, DRC, frozen and levels pass (`runs/top_second_read.rst`). `--release` not run |
-| flat timing of the ECO, RTL of this commit | not run to its end | `make flat-timing-eco` started after the top ECO's sign-off; flat timing before the ECO fails (row above) |
+| flat timing of the ECO, RTL of this commit | FAIL (2026-12-27) | `make flat-timing-eco`: hold -2.5 ps at FF inside every changed slice (`issue_word[3]`, +2.3 ps in the slice ECO alone), setup +2.7 ps, ports and slice edges pass (`runs/top_second_read.rst`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, and the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views. At `5beba1d` the steps after the slice ran by hand with make signoff's commands (`make_signoff` in `signoff/pending`) |
