@@ -44,7 +44,7 @@ First review
    * - R5
      - At one event per bank per clock no update slot is idle, so each register read that takes one leaves a backlog that never drains, and a histogram dump fills the collision queues.
      - serious
-     - Register reads use a macro's read port in any cycle in which no update reads it, ahead of the walker, and take an update slot only after 32 cycles, which happens only while updates of other words read that macro in every cycle. The specification states that case and its cost.
+     - Register reads use a macro's read port in any cycle in which no update reads it, or take their word from an update's write of it at that cycle's edge, ahead of the walker, and take an update slot only when no such cycle comes in 32 cycles (*Saguaro-LTM interface*, Slice registers). The specification states the slot's cost.
      - ``ltm_slice_tb +test=workload``: all 1,024 words read during the sustained workload, with no collision drop and 4.0 updates per clock; ``ltm_slice_tb +test=reads``: at exactly one event per bank per clock on word 0 of each bank's first queue, twelve reads of another word of the same macro and twelve of the updated word, with no collision drop and every counter exact, then three words of one macro in turn, where reads of the other macro cost nothing and reads of the busy macro cost the stated events
    * - R6
      - A word untouched for eight ticks has a tag equal to the epoch again and never decays; untouched for two to seven ticks it halves only once.

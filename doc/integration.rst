@@ -248,12 +248,11 @@ Bring-up
 4. Write ``DECAY_INTERVAL`` (8,192 cycles or more; 0 leaves decay off).
 
 Histogram and quantile reads may run at any time and cost no events at
-the sustained rate, with one exception. A histogram read of a word whose
-macro takes in every cycle an update of another word than the update four
-cycles before it (three words of that macro in turn, for example) waits 32
-cycles and then takes an update slot. At one
-event per bank per clock that leaves one entry of backlog in the bank's
-collision queue, so after ``COLLISION_DEPTH`` - 1 such reads each one costs
+the sustained rate, with one exception. A histogram read that finds no
+such cycle of its macro in 32 cycles (*Saguaro-LTM interface*, Slice
+registers), such as a read of a fourth word of a macro that three words
+keep busy in turn, takes an update slot. At one event per bank per clock
+that leaves one entry of backlog in the bank's collision queue, so after ``COLLISION_DEPTH`` - 1 such reads each one costs
 one event (see the specification, Walkers and refresh).
 
 Export stream

@@ -663,10 +663,11 @@ before the clearing write is carried out may be lost.
 
 A write to ``HIST_ADDR`` completes when the data is in ``HIST_DATA0/1``, at
 most 48 cycles after it reached the slice. The bank serves one update a
-clock, and a histogram read waits only while updates of other words read
-its word's macro in every cycle. After 32 cycles of waiting, counted from
-the cycle in which the request reaches the bank, it takes an update slot
-ahead of the collision queue head. At one event per bank per clock the
+clock. A histogram read is served in the first cycle, counted from the one
+in which the request reaches the bank, in which no update reads its word's
+macro or an update writes its word at that cycle's edge, and no walker or
+sweep write-back writes its word. If none comes in its first 32 cycles, it
+takes an update slot ahead of the collision queue head in the 33rd. At one event per bank per clock the
 first ``COLLISION_DEPTH`` - 1 such reads of a bank cost nothing and each
 later one drops one event, counted in ``COLLISION_DROPS`` (specification,
 Walkers and refresh). Other histogram reads cost no event. A tick, or an

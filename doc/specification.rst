@@ -288,13 +288,10 @@ write-back edge, and it writes its own decayed word, with the flag that it
 read, four edges after its read.
 
 A register read of a histogram word goes ahead of the walker on the second
-read path. It waits only while updates read its macro in every cycle, that
-is, while an update is issued to that macro in every cycle and each has
-another word than the update issued four cycles before it (such as word 0
-of queues 0, 16 and 24 in turn at short sojourns). When it has waited 32
-cycles, counted from the cycle in which its request reached the bank, it
-takes
-the next update slot ahead of the collision queue head, goes through the
+read path. When it is served there, and when it instead takes the next
+update slot ahead of the collision queue head, is stated once, in the
+interface document (*Saguaro-LTM interface*, Slice registers). A read that
+takes the slot goes through the
 loop as a zero increment (which also writes the word back), and the loop
 result is returned. At one event per bank per clock that slot adds one
 entry of backlog to the bank's collision queue, which stays while the rate
