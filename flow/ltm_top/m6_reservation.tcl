@@ -61,7 +61,9 @@ puts "m6_reservation: [llength $bands] bands blocked on M6: [lmap band $bands {f
 
 # Rows in the bands east of the slices
 # The grid reaches the cell rails only through M6 stacks, which the bands exclude, so the head has no
-# rows there.
+# rows there. A rail's M2 to M7 stack draws an M6 patch 0.054 um tall centred on the rail, so a row whose
+# edge rail lies within that height of a band goes too.
+set rail_reach [ord::microns_to_dbu 0.054]
 set east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -76,7 +78,7 @@ foreach row [$block getRows] {
   }
   foreach band $bands {
     lassign $band low high
-    if {[$box yMax] > $low && [$box yMin] < $high} {
+    if {[$box yMax] > $low - $rail_reach && [$box yMin] < $high + $rail_reach} {
       lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbRow_destroy $row
       break
