@@ -282,6 +282,22 @@ top-overflow-eco: eco-slice-views
 	done
 	$(ECO_TOP_ORFS) do-6_report do-gds
 
+# Stand-in for sign-off's frozen check and change goal when make top-overflow-eco leaves the top's database as it
+# was: signoff stops on a frozen start that equals the final layout (pending rows ltm_top_eco:frozen and
+# ltm_top_eco:goals:eco_changed_pct). Its fault run gives it the changed slice's database as the final one.
+.PHONY: top-eco-unchanged top-eco-unchanged-fault
+top-eco-unchanged:
+	$(PYTHON) eco/top_unchanged.py $(ECO_TOP_START) $(ECO_TOP_RESULTS)/6_final.odb
+
+top-eco-unchanged-fault:
+	if $(PYTHON) eco/top_unchanged.py $(ECO_TOP_START) $(ECO_SLICE_RESULTS)/6_final.odb; then \
+	  echo "top-eco-unchanged-fault: a changed database passed"; exit 1; \
+	fi
+	if $(PYTHON) eco/top_unchanged.py $(ECO_TOP_START) $(ECO_TOP_RESULTS)/missing.odb; then \
+	  echo "top-eco-unchanged-fault: a missing database passed"; exit 1; \
+	fi
+	echo "top-eco-unchanged-fault: a changed and a missing database fail"
+
 # The changed top's GDS merged again with the changed slice's GDS, after a slice change that leaves its views as
 # they were (the memory supply pads)
 .PHONY: top-eco-gds
