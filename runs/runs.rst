@@ -531,3 +531,63 @@ file.
      - ..
      - ..
      - `top_second_read.rst`
+   * - slice with the 10 ps hold margin
+     - slice, the repair round's trial (11 threads) in a clean clone of ``c0222c5`` beside the locked limits, ``signoff run --record``, then ``--release``
+     - sign-off: SIGNOFF PASS (28 groups; ``--release`` PASS, 29)
+     - +6.8 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - ..
+     - 0 violations; LVS pass
+     - 6,545.3
+     - `hold_margin_signoff.rst`
+   * - top on the slice with the 10 ps margin
+     - top, same clone, ``make top-timing-fix`` then ``signoff run --record``, 8 threads
+     - sign-off: SIGNOFF PASS (29 groups); ``make top-bands`` FAIL (8 grid shapes 1 nm into two M6 bands)
+     - +8.5 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 markers; DRC (324 windows) and LVS pass
+     - 3,586.3
+     - `hold_margin_signoff.rst`
+   * - flat timing, top and slice with the 10 ps margin
+     - ``make flat-timing`` on both sign-off extractions
+     - PASS
+     - +5.5 (flat)
+     - 0
+     - +1.6 (flat, FF, at the ports)
+     - ..
+     - ..
+     - ..
+     - `hold_margin_signoff.rst`
+   * - slice ECO with the 8 ps hold stage
+     - slice ECO, same clone, ``make eco-slice-layout`` to ``eco-slice-report`` (14 hold buffers), ``signoff run --record``, then ``--release``
+     - sign-off: SIGNOFF PASS (29 groups; ``--release`` PASS, 30)
+     - +5.5 (sign-off)
+     - 0
+     - +8.3 (sign-off, FF)
+     - ..
+     - 0 markers; DRC and LVS pass
+     - 6,645.6
+     - `hold_margin_signoff.rst`
+   * - top ECO on the slice ECO with the 8 ps stage
+     - top ECO, same clone, ``make top-overflow-eco`` (no swap, database unchanged) then ``signoff run --record``
+     - sign-off: SIGNOFF FAIL in ``frozen`` and ``goals`` only (``tool:`` rows; 28 groups pass); ``make top-eco-unchanged`` PASS
+     - +7.8 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - ..
+     - DRC and LVS pass
+     - 3,586.3
+     - `hold_margin_signoff.rst`
+   * - flat timing of that ECO
+     - ``make flat-timing-eco`` on the sign-off extractions of the top ECO and slice ECO
+     - PASS
+     - +5.4 (flat)
+     - 0
+     - +1.6 (flat, FF, at the ports)
+     - ..
+     - ..
+     - ..
+     - `hold_margin_signoff.rst`

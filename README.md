@@ -11,28 +11,36 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-**The RTL of this commit has a signed-off slice, top and slice ECO, built with the flow before this commit's hold
-margins, and a signed-off top ECO; flat timing of them misses hold inside the slices, by 1.5 ps before the ECO and 2.5 ps after it.** Commit `70d666d` mended the bank's second read path
-(histogram reads at the sustained rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and
-its final form is the RTL of `279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27,
-each with `signoff run --record` (figures in `runs/signoff.csv`): **SIGNOFF PASS for `ltm_slice`** (27 groups;
-setup +6.8 ps, hold +3.3 ps, port skew 32.1 ps, IR drop 0.91%; `runs/slice_second_read_layout.rst`, "Slice of the
-trim round"), **SIGNOFF PASS for `ltm_top`** (28 groups; setup +8.4 ps, hold +1.5 ps, IR drop 1.82%, DRC clean in
-324 windows) and **SIGNOFF PASS for `ltm_slice_eco`** (28 groups; setup +2.7 ps, hold +2.4 ps, 2.03% of the
-instances changed) and **SIGNOFF PASS for `ltm_top_eco`** (29 groups; setup +8.4 ps, hold +1.5 ps, 4 threshold swaps;
-the last three in `runs/top_second_read.rst`). Four changes got there. The macro row now stands 12 um below
-the quantile table (`flow/ltm_slice/macro_place.tcl`), which took the clock detours out of global routing; `make
-slice-timing-fix` repairs the routed slice against sign-off's extraction (a clock trunk buffer moved to its leaves,
-three nets split for slew, then setup and hold); its trim round (`flow/ltm_slice/timing_trim.tcl`, `5beba1d`) takes
-out the 188 hold buffers that the flow had strung on input ports while that trunk was late, without which the top
-missed setup into every slice by 68 ps; and `make eco-slice-hold` (`eco/slice_hold_fix.tcl`) repairs the slice
-ECO's last hold miss (-0.7 ps at one scan input) after routing. `make flat-timing` on the signed-off top and slice
-FAILS: hold -1.5 ps at the fast corner inside each slice, on paths that the slice alone reads 4.8 to 4.9 ps better,
-so this commit raises the slice's repair margin from 5 to 10 ps (+8.0 ps of hold in a trial on the same slice;
-not yet built into a signed-off slice) and the ECO hold stage's from 2 to 8 ps (`flat_timing` in
-`signoff/pending`). These databases were built by the steps
-of `make signoff` run by hand, from the trim round's trial result (scripts of `5beba1d`, and the hold stage of `fee4582`
-with its 2 ps margin); `make signoff` itself has not run at these commits. Apart from this paragraph and the release table's
+**The RTL of this commit has a signed-off slice, top and slice ECO, built with this commit's hold margins, and flat
+timing of the top and slices passes; the top ECO passes every group but two that sign-off can't judge on an
+unchanged top, and the top fails the project's M6 band check by 1 nm, which this commit's floorplan mends but no
+top is yet built with.** Commit `70d666d` mended the bank's second read path (histogram reads at the sustained
+rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and its final form is the RTL of
+`279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27, each with `signoff run
+--record` (figures in `runs/signoff.csv`; record `runs/hold_margin_signoff.rst`): **SIGNOFF PASS for `ltm_slice`**
+(28 groups; setup +6.8 ps, hold +8.0 ps, port skew 32.1 ps, IR drop 0.91%; `--release` PASS, 29 groups), **SIGNOFF
+PASS for `ltm_top`** (29 groups; setup +8.5 ps, hold +3.0 ps, IR drop 1.82%, DRC clean in 324 windows) and
+**SIGNOFF PASS for `ltm_slice_eco`** (29 groups; setup +5.5 ps, hold +8.3 ps, 2.01% of the instances changed;
+`--release` PASS, 30 groups). `make flat-timing` on the signed-off top and slice **passes**: setup +5.5 ps, hold
++1.6 ps at the fast corner (at the top's ports; +10.3 ps across the slices' edges). `make flat-timing-eco` on the slice ECO and top ECO **passes** too: setup +5.4 ps, hold +1.6 ps (ports; +10.4 ps across the slices' edges). The top ECO
+(`make top-overflow-eco`) found the slices' paths met on the changed slice's views and left the top's database byte
+for byte as it was; its sign-off passes 28 groups (setup +7.8 ps, hold +3.0 ps, DRC, LVS, levels) and stops in
+`frozen` ("frozen.start is the final layout itself") and in the change goal, which has no figures without it: two
+`tool:` rows in `signoff/pending`, for which `make top-eco-unchanged` stands in (start and final SHA-256 equal).
+`make top-bands` **fails** on the signed-off top: 4 wires and 4 vias of the grid's stacks on the head rows' rails
+reach 1 nm into two of the switch's M6 bands. `c24ccd3` removes the head rows beside the bands as well
+(`flow/ltm_top/m6_reservation.tcl`; its floorplan stage on the same synthesis leaves no M6 shape in a band), so the
+top and the top ECO are to be laid out and signed off again (`top_bands` in `signoff/pending`). Five changes got
+the slice and the ECO here. The macro row stands 12 um below the quantile table (`flow/ltm_slice/macro_place.tcl`),
+which took the clock detours out of global routing; `make slice-timing-fix` repairs the routed slice against
+sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split for slew, then setup and hold);
+its trim round (`flow/ltm_slice/timing_trim.tcl`) takes out the hold buffers that the flow had strung on input
+ports while that trunk was late, without which the top missed setup into every slice by 68 ps; `make
+eco-slice-hold` (`eco/slice_hold_fix.tcl`) repairs the slice ECO's hold after its last routing; and the slice's
+repair round keeps 10 ps of hold and the ECO's hold stage 8 ps, since flat timing reads hold inside a slice about
+4.9 ps worse than the slice alone (`runs/top_second_read.rst`). These databases were built by the steps of `make
+signoff` run by hand, from the repair round's result made with make's command and thread count;
+`make signoff` itself has not finished at these commits. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
 runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
@@ -97,16 +105,15 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 
 | item | state | figure and cause |
 | --- | --- | --- |
-| `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 27 groups, `signoff run --record` on the slice of the trim round (scripts of `5beba1d`): setup +6.8 ps, hold +3.3 ps, port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean; macro row 12 um below the quantile table and the routed timing repair in three rounds (`runs/slice_second_read_layout.rst`). The slice of `make signoff` at `ecceafa` (without the trim) also passed, but the top could not meet its views. `--release` not run |
-| `ltm_top` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record` on the top built by `make top-timing-fix` on the trim round's slice views: setup +8.4 ps, hold +1.5 ps (FF, on the slice's views), port skew 27.3 ps, IR drop 1.82%, DRC clean in 324 of 1,617 windows, LVS, equivalence, gate-level simulation and mutants pass (`runs/top_second_read.rst`). `--release` not run |
-| `ltm_slice_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record`, after `make eco-slice-hold` added one hold buffer: setup +2.7 ps, hold +2.4 ps, 2.03% of the instances changed, bank loop +11.3 ps at SS, DRC, LVS and frozen pass (`runs/top_second_read.rst`). Its first sign-off, without the hold stage, failed hold by 0.68 ps at one scan input. `--release` not run |
-| flat timing of the top and slice of the RTL of this commit | FAIL (2026-12-27) | `make flat-timing`: hold -1.5 ps at FF inside every slice (`issue_word[6]`, 11 endpoints a slice), setup +5.5 ps, the ports and slice edges pass; the slice alone reads those paths 4.8 to 4.9 ps better (`flat_timing` in `signoff/pending`) |
-| `ltm_top_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 29 groups, `signoff run --record` after `make top-overflow-eco` (4 threshold swaps, no wire changed): setup +8.4 ps, hold +1.5 ps, 0.015% changed, DRC, frozen and levels pass (`runs/top_second_read.rst`). `--release` not run |
-| flat timing of the ECO, RTL of this commit | FAIL (2026-12-27) | `make flat-timing-eco`: hold -2.5 ps at FF inside every changed slice (`issue_word[3]`, +2.3 ps in the slice ECO alone), setup +2.7 ps, ports and slice edges pass (`runs/top_second_read.rst`) |
+| `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record` on the slice whose repair round kept 10 ps of hold (make's command and 11 threads): setup +6.8 ps, hold +8.0 ps, port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean; `signoff run --release` PASS, 29 groups (`runs/hold_margin_signoff.rst`) |
+| `ltm_top` of the RTL of this commit | SIGNOFF PASS (2026-12-27); `make top-bands` FAIL | 29 groups, `signoff run --record` on the top built by `make top-timing-fix` on that slice's views (10 setup, 7 slew and 17 hold threshold swaps): setup +8.5 ps, hold +3.0 ps (FF, on the views), port skew 24.9 ps, IR drop 1.82%, DRC clean in 324 of 1,617 windows, LVS, equivalence, gate-level simulation and mutants pass. `make top-bands` fails: 8 grid shapes 1 nm into two M6 bands, mended in the floorplan by `c24ccd3`, with which no top is built yet (`top_bands` in `signoff/pending`). `--release` not run |
+| `ltm_slice_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 29 groups, `signoff run --record`, after `make eco-slice-hold` added 14 hold buffers (8 ps margin): setup +5.5 ps, hold +8.3 ps, 2.01% of the instances changed, bank loop +8.3 ps at SS, DRC, LVS and frozen pass; `signoff run --release` PASS, 30 groups |
+| flat timing of the top and slice of the RTL of this commit | PASS (2026-12-27) | `make flat-timing`: setup +5.5 ps, hold +1.6 ps at FF (at the top's ports), +10.3 ps across the slices' edges; both modes, slow and fast corners |
+| `ltm_top_eco` of the RTL of this commit | SIGNOFF FAIL in `frozen` and `goals` only, both `tool:` rows (2026-12-27) | `make top-overflow-eco` made no swap, so the ECO's database is the signed-off top's byte for byte; sign-off passes 28 groups (setup +7.8 ps, hold +3.0 ps on the changed slice's views, IR drop 1.82%, DRC, LVS, levels) and stops in `frozen` ("frozen.start is the final layout itself") and in the change goal, which takes its figures from `frozen`. `make top-eco-unchanged` stands in (SHA-256 equal; its fault case fails on a changed and on a missing database). Its figures are not recorded; `runs/signoff.csv` holds the top ECO of `runs/top_second_read.rst` |
+| flat timing of the ECO, RTL of this commit | PASS (2026-12-27) | `make flat-timing-eco` on the top ECO and the eight changed slices: setup +5.4 ps, hold +1.6 ps at FF (at the top's ports), +10.4 ps across the slices' edges, +4.0 ps worst inside a slice (`runs/hold_margin_signoff.rst`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
-| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, and the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views. At `5beba1d` the steps after the slice ran by hand with make signoff's commands (`make_signoff` in `signoff/pending`) |
-| the slice ECO that `make` builds, RTL before the mend | signed off but for the record | the eighth form's layout stage destroyed the nets that the patch emptied in the order of their object handles, so a rebuild routed another way; `eco/slice_eco.tcl` now sorts them by name. The form that it builds (same patch; 1.98% changed, bank loop +4.3 ps) passes every design group of its sign-off, 29 (setup +4.2 ps, hold +3.6 ps, DRC, LVS, frozen), and fails only the `record` check against the eighth form's recorded 2.04%. It becomes the form of record through make signoff's `--record` sign-off (`eco_rebuild` in `signoff/pending`; `runs/release.rst`, "A slice ECO built by the fixed script") |
+| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, and the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) was in the slice's detailed routing when the session ended. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
 | hand-off, RTL before the mend | packed, not kept | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
@@ -178,9 +185,10 @@ the check that the committed test cases match their generator, and the slice cou
 | `make eco-slice-touchup` | setup repair of the routed ECO by threshold swaps alone, on sign-off's extraction; no wire changes (`eco/slice_touchup.tcl`, `eco/threshold_swap.tcl`) |
 | `make eco-slice-slew` | a buffer for the far loads of each net within 5 ps of the slew limit, only its nets routed again (`eco/slice_slew_fix.tcl`) |
 | `make eco-slice-supply-pads` | the memory supply pads on the slice ECO's slew stage result, then its final report and GDS (part of `make eco-slice-slew`) |
-| `make eco-slice-hold` | the last hold repair of the slice ECO: the resizer on sign-off's extraction of the slew stage's result to 8 ps (2 ps on the ECO of record), only the new cells' nets routed again, then the supply pads, final report and GDS (`eco/slice_hold_fix.tcl`) |
+| `make eco-slice-hold` | the last hold repair of the slice ECO: the resizer on sign-off's extraction of the slew stage's result to 8 ps, only the new cells' nets routed again, then the supply pads, final report and GDS (`eco/slice_hold_fix.tcl`) |
 | `make top-gds`, `make top-eco-gds` | the top's or the changed top's GDS merged again with the slice's current GDS, after a slice change that leaves its views as they were |
 | `make top-overflow-eco` | the changed slice's views, and the top's ECO on them: threshold swaps alone where the slices' paths miss (`eco/top_eco.tcl`) |
+| `make top-eco-unchanged`, `make top-eco-unchanged-fault` | stands in for sign-off's `frozen` check and change goal when the top's ECO leaves the top's database as it was: passes only if start and final are equal byte for byte (`eco/top_unchanged.py`); the fault case gives it the changed slice's database and a missing one |
 | `make signoff-eco` | both ECOs, their sign-off (`signoff/ltm_slice_eco.toml`, `signoff/ltm_top_eco.toml`), flat timing, scan shift and the own targets (`make targets-eco`) on the changed levels |
 | `make top-views` | the top's LEF and Liberty (slow, typical, fast) for chip integration |
 | `make formal` | the slice counter proof, the overflow ECO's bank loop proof, and their fault cases |
