@@ -279,6 +279,14 @@ and ``issue_word[0]``), against +8.0 and +8.3 ps in the slice's and the
 slice ECO's own sign-off: flat timing still reads hold inside a slice
 about 4.3 to 4.9 ps worse than the slice alone, and the margins cover it.
 
+Checks of the changed levels
+----------------------------
+
+``make scan-flush-eco``: PASS, 8 chains of 6,613 flip-flops in the changed
+slice (longest 828, 37 s) and 68 chains of 57,273 in the changed top
+(longest 1,580, 468 s). ``make targets-eco``: PASS, IR drop of the changed
+slice and the changed top together 2.65% (at most 3%).
+
 What the run leaves open
 ------------------------
 
