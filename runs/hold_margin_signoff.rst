@@ -28,8 +28,8 @@ own-checks``, and ``make eco-slice-layout``, ``eco-slice-timing``,
 in the ECO's routing scripts); then ``make top-overflow-eco``, its sign-off,
 ``make flat-timing-eco``, ``scan-flush-eco`` and ``targets-eco``. A
 ``make signoff`` from a clean checkout of ``017f717`` ran beside them at
-the lowest priority and was in the slice's detailed routing when this
-record was written. ``make signoff`` did not build these databases.
+the lowest priority; it had routed the slice (detailed routing 3 hours)
+and was in the slice's later stages when this record was written. ``make signoff`` did not build these databases.
 
 Slice
 -----
