@@ -115,6 +115,7 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
 | one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, and the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) had routed the slice (detailed routing 3 hours) and was in its later stages when the session ended. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
+| `signoff`'s mutant runner under load | a weakness of the tool | in one CI run of 2026-12-27 (at `75c5568`, beside two layout runs and flat timing) the slice's `mutants` check stopped with "the bench did not start: prlimit: failed to execute ...sh: Text file busy": sign-off wrote a bench script and ran it while the file was still open. The same command passed at `3e7fa3c` 20 minutes before and on the rerun. A failed mutants check is never waived in CI, so such a run is red and is run again |
 | `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
 | hand-off, RTL before the mend | packed, not kept | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
