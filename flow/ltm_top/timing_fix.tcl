@@ -118,7 +118,18 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin $::env(TIMING_FIX_SLEW_MARGIN)
+# Hold repair buffers ahead of a register's D pin, which it refuses on a do-not-touch register: in the top of
+# c24ccd3 it stopped with RSZ-3009 ("insertBufferBeforeLoads: no loads specified") on a station net whose one
+# load is a register. For hold repair the registers are released, and every register master is set
+# dont_use instead, so that no register changes its master here either.
+foreach inst $held_registers {
+  $inst setDoNotTouch 0
+}
+set_dont_use [get_lib_cells {*/SDF* */DFF*}]
 repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN) -allow_setup_violations
+foreach inst $held_registers {
+  $inst setDoNotTouch 1
+}
 # The port exp_tready reaches u_packer's counters with a narrow window: at the slow corner the head's clock
 # arrives 112 ps before the ports' reference register and at the fast corner 89 ps after it (run top-I at
 # global route), so a hold buffer there can cost setup. Setup is repaired again without removing buffers.
