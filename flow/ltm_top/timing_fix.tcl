@@ -93,6 +93,122 @@ set ::margin_slice_hold $::env(TIMING_FIX_SLICE_HOLD_MARGIN)
 set ::margin_slice_input_hold 28
 source $::env(TOP_FLOW_DIR)/margins.tcl
 
+# Hold buffers on the failing pin's own net
+# A hold buffer on a net that other paths share costs those paths setup: in the top of c24ccd3 the hold repair
+# put its buffers for exp_tready into u_packer on the port's shared fanout, setup fell to -71 ps at keep[0],
+# and setup repair's threshold swaps then left hold at -22 ps. Each register pin that misses the hold target
+# therefore first gets one buffer right ahead of it, which delays no other path: of the cells in
+# ::private_hold_cells (fastest first), the first that meets the hold target while the pin keeps
+# ::private_hold_setup_keep ps of setup; where none does, the one that splits the shortfall between hold and
+# setup. A pin that no cell helps is left to repair_timing -hold below, which may not take setup below 0.
+set ::private_hold_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set ::private_hold_setup_keep 5.0
+set ::private_hold_count 0
+
+proc pin_slacks {pin} {
+  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# Puts a buffer of master cell ahead of pin (the resizer's insert_buffer, so that the timing graph follows
+# each change); returns the buffer
+proc private_buffer {pin iterm cell} {
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name "hold_private_$::private_hold_count" \
+    -net_name "net_hold_private_$::private_hold_count"
+  incr ::private_hold_count
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cell} {
+    error "timing_fix: no $cell ahead of [$iterm getName]"
+  }
+  return [$driver getInst]
+}
+
+# Gives the trial buffer another master, through the timing graph
+proc private_swap {buffer cell} {
+  replace_cell [get_cells [$buffer getName]] $cell
+}
+
+# Takes a trial buffer out again, through the resizer. (Destroying it in the database, and also remove_buffers
+# itself, left repair_timing -hold to crash in the timing graph's levelization in a trial on the top of
+# c24ccd3; so a pin is tried once, and only where a buffer can help.)
+proc private_unbuffer {buffer} {
+  set name [$buffer getName]
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "timing_fix: no trial buffer $name to take out"
+  }
+  remove_buffers $cells
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "timing_fix: trial buffer $name was not taken out"
+  }
+}
+
+proc private_hold_buffers {target rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  set tried {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $target] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    set changed 0
+    dict for {pin_name pin} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_slacks $pin] hold setup
+      if {$hold >= $target || [dict exists $tried $pin_name]} {
+        continue
+      }
+      dict set tried $pin_name 1
+      # Score of a choice: the smaller of its hold above the target and its setup above the keep. A pin whose
+      # window can't hold both gets the choice that splits the shortfall between them. Where setup is
+      # already the smaller, no buffer can help.
+      set best_score [expr {min($hold - $target, $setup - $::private_hold_setup_keep)}]
+      if {$setup - $::private_hold_setup_keep <= $hold - $target} {
+        puts [format "private_hold: %s hold %.1f setup %.1f ps: no room for a buffer" $pin_name $hold $setup]
+        continue
+      }
+      set chosen ""
+      set buffer [private_buffer $pin $iterm [lindex $::private_hold_cells 0]]
+      foreach cell $::private_hold_cells {
+        private_swap $buffer $cell
+        lassign [pin_slacks $pin] new_hold new_setup
+        set score [expr {min($new_hold - $target, $new_setup - $::private_hold_setup_keep)}]
+        if {$score > $best_score} {
+          set best_score $score
+          set chosen $cell
+          set chosen_hold $new_hold
+          set chosen_setup $new_setup
+        }
+        if {$score >= 0} {
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        private_unbuffer $buffer
+        puts [format "private_hold: %s hold %.1f setup %.1f ps: no buffer helps" $pin_name $hold $setup]
+        continue
+      }
+      private_swap $buffer $chosen
+      incr added
+      set changed 1
+      puts [format "private_hold: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps, %s" $pin_name $hold $chosen_hold \
+        $setup $chosen_setup $chosen]
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $added
+}
+
 puts "timing_fix: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -126,7 +242,10 @@ foreach inst $held_registers {
   $inst setDoNotTouch 0
 }
 set_dont_use [get_lib_cells {*/SDF* */DFF*}]
-repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN) -allow_setup_violations
+puts "timing_fix: [private_hold_buffers $::env(TIMING_FIX_HOLD_MARGIN) 4] buffers ahead of register pins for hold"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(TIMING_FIX_HOLD_MARGIN)
 foreach inst $held_registers {
   $inst setDoNotTouch 1
 }
