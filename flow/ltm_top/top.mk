@@ -82,6 +82,7 @@ top-timing-fix: top-final
 	  TIMING_FIX_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) TIMING_FIX_SLICE_HOLD_MARGIN=$(TOP_FIX_SLICE_HOLD_MARGIN) \
 	  TIMING_FIX_SLEW_MARGIN=$(TOP_FIX_SLEW_MARGIN) TIMING_FIX_ROUTE_DRC=$(abspath $(TOP_DIR)/reports/asap7/ltm_top/base/5_route_drc.rpt) \
 	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=timing_fix RUN_SCRIPT=$(abspath flow/ltm_top/timing_fix.tcl) && \
+	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=route_markers RUN_SCRIPT=$(abspath flow/ltm_top/route_markers.tcl) && \
 	  $(TOP_ORFS) FLOW_VARIANT=timingfix run RUN_LOG_NAME_STEM=grid_cleanup RUN_SCRIPT=$(abspath flow/ltm_top/grid_cleanup.tcl); \
 	fi
 	$(TOP_ORFS) FLOW_VARIANT=timingfix do-6_report do-gds
