@@ -591,3 +591,33 @@ file.
      - ..
      - ..
      - `hold_margin_signoff.rst`
+   * - top with the M6 bands kept clear
+     - top, clone of ``c24ccd3`` with the top flow files of ``735d297``, on the slice of ``hold_margin_signoff.rst``; ``make top-timing-fix`` (threshold swaps, routed repair with 61 private hold buffers, ``route_markers``), ``signoff run --record``
+     - sign-off: SIGNOFF PASS (29 groups); ``make top-bands`` and ``make own-checks`` PASS
+     - +3.7 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - ..
+     - 19 router markers after the repair, 0 after ``route_markers``; DRC and LVS pass
+     - 3,706.7
+     - `top_band_fix.rst`
+   * - top ECO on that top
+     - top ECO, same clone, ``make top-overflow-eco`` (no swap, database unchanged) then ``signoff run --record``
+     - sign-off: SIGNOFF FAIL in ``frozen`` and ``goals`` only (``tool:`` rows; 28 groups pass)
+     - +3.7 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - ..
+     - DRC and LVS pass
+     - 3,706.7
+     - `top_band_fix.rst`
+   * - flat timing of that top and of its ECO
+     - ``make flat-timing`` and ``make flat-timing-eco`` on the sign-off extractions
+     - PASS, both
+     - +2.1 / +2.7 (flat)
+     - 0
+     - +0.9 / +1.8 (flat, FF, inside a slice)
+     - ..
+     - ..
+     - ..
+     - `top_band_fix.rst`

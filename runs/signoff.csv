@@ -38,19 +38,19 @@ ltm_top,bench_postcard_latency_cycles,11
 ltm_top,bench_slice_updates_per_clock,4
 ltm_top,bench_workload_end_ns,15917.8
 ltm_top,bench_workload_start_ns,1368.9
-ltm_top,cell_area_um2,3586.26
+ltm_top,cell_area_um2,3706.72
 ltm_top,core_area_um2,152734
 ltm_top,die_area_um2,154818
 ltm_top,excepted_endpoints,348
 ltm_top,exceptions,12
-ltm_top,hold_slack_ns,0.003012
+ltm_top,hold_slack_ns,0.005295
 ltm_top,max_delays_ns,0.888
 ltm_top,period_ns,0.888
-ltm_top,power_mw,804.14
-ltm_top,setup_slack_ns,0.008545
+ltm_top,power_mw,804.39
+ltm_top,setup_slack_ns,0.003674
 ltm_top,synth_cells,13473
 ltm_top,timed_endpoints,22986
-ltm_top,wire_length_um,285502
+ltm_top,wire_length_um,286340
 ltm_top_eco,bench_postcard_latency_cycles,11
 ltm_top_eco,bench_slice_updates_per_clock,4
 ltm_top_eco,bench_workload_end_ns,15917.8

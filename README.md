@@ -11,26 +11,26 @@ export. It is built in ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
 ## Status
 
-**The RTL of this commit has a signed-off slice, top and slice ECO, built with this commit's hold margins, and flat
-timing of the top and slices passes; the top ECO passes every group but two that sign-off can't judge on an
-unchanged top, and the top fails the project's M6 band check by 1 nm, which this commit's floorplan mends but no
-top is yet built with.** Commit `70d666d` mended the bank's second read path (histogram reads at the sustained
-rate, and the refresh of a bank's idle macro; `runs/second_read_path.rst`), and its final form is the RTL of
-`279e367`, so both levels and both ECOs are built and signed off again. On 2026-12-27, each with `signoff run
---record` (figures in `runs/signoff.csv`; record `runs/hold_margin_signoff.rst`): **SIGNOFF PASS for `ltm_slice`**
-(28 groups; setup +6.8 ps, hold +8.0 ps, port skew 32.1 ps, IR drop 0.91%; `--release` PASS, 29 groups), **SIGNOFF
-PASS for `ltm_top`** (29 groups; setup +8.5 ps, hold +3.0 ps, IR drop 1.82%, DRC clean in 324 windows) and
-**SIGNOFF PASS for `ltm_slice_eco`** (29 groups; setup +5.5 ps, hold +8.3 ps, 2.01% of the instances changed;
-`--release` PASS, 30 groups). `make flat-timing` on the signed-off top and slice **passes**: setup +5.5 ps, hold
-+1.6 ps at the fast corner (at the top's ports; +10.3 ps across the slices' edges). `make flat-timing-eco` on the slice ECO and top ECO **passes** too: setup +5.4 ps, hold +1.6 ps (ports; +10.4 ps across the slices' edges). The top ECO
+**The RTL of this commit has a signed-off slice, top and slice ECO, and flat timing of the top and slices passes
+before and after the ECO; the top ECO passes every group but two that sign-off can't judge on an unchanged top.**
+Commit `70d666d` mended the bank's second read path (histogram reads at the sustained rate, and the refresh of a
+bank's idle macro; `runs/second_read_path.rst`), and its final form is the RTL of `279e367`, so both levels and both
+ECOs were built and signed off again, each with `signoff run --record` (figures in `runs/signoff.csv`). The slice
+and the slice ECO of record were built on 2026-12-27 with the hold margins of `dfeb0e7`
+(`runs/hold_margin_signoff.rst`): **SIGNOFF PASS for `ltm_slice`** (28 groups; setup +6.8 ps, hold +8.0 ps, port
+skew 32.1 ps, IR drop 0.91%; `--release` PASS, 29 groups) and **SIGNOFF PASS for `ltm_slice_eco`** (29 groups; setup
++5.5 ps, hold +8.3 ps, 2.01% of the instances changed; `--release` PASS, 30 groups). The top of record was built
+later that day with the floorplan of `c24ccd3`, which keeps the head rows' grid out of the switch's M6 bands, and the
+routed repair of `735d297` (`runs/top_band_fix.rst`): **SIGNOFF PASS for `ltm_top`** (29 groups; setup +3.7 ps,
+hold +5.3 ps, IR drop 1.82%, DRC clean in 324 windows; `--release` PASS, 30 groups), and `make top-bands` passes
+on it. `make flat-timing` on
+that top and slice **passes**: setup +2.1 ps, hold +0.9 ps, both inside a slice; +3.7 and +5.3 ps at the top's
+ports. `make flat-timing-eco` on the slice ECO and top ECO **passes** too: setup +2.7 ps, hold +1.8 ps. The top ECO
 (`make top-overflow-eco`) found the slices' paths met on the changed slice's views and left the top's database byte
-for byte as it was; its sign-off passes 28 groups (setup +7.8 ps, hold +3.0 ps, DRC, LVS, levels) and stops in
+for byte as it was; its sign-off passes 28 groups (setup +3.7 ps, hold +5.3 ps, DRC, LVS, levels) and stops in
 `frozen` ("frozen.start is the final layout itself") and in the change goal, which has no figures without it: two
 `tool:` rows in `signoff/pending`, for which `make top-eco-unchanged` stands in (start and final SHA-256 equal).
-`make top-bands` **fails** on the signed-off top: 4 wires and 4 vias of the grid's stacks on the head rows' rails
-reach 1 nm into two of the switch's M6 bands. `c24ccd3` removes the head rows beside the bands as well
-(`flow/ltm_top/m6_reservation.tcl`; its floorplan stage on the same synthesis leaves no M6 shape in a band), so the
-top and the top ECO are to be laid out and signed off again (`top_bands` in `signoff/pending`). Five changes got
+Five changes got
 the slice and the ECO here. The macro row stands 12 um below the quantile table (`flow/ltm_slice/macro_place.tcl`),
 which took the clock detours out of global routing; `make slice-timing-fix` repairs the routed slice against
 sign-off's extraction (a clock trunk buffer moved to its leaves, three nets split for slew, then setup and hold);
@@ -38,9 +38,11 @@ its trim round (`flow/ltm_slice/timing_trim.tcl`) takes out the hold buffers tha
 ports while that trunk was late, without which the top missed setup into every slice by 68 ps; `make
 eco-slice-hold` (`eco/slice_hold_fix.tcl`) repairs the slice ECO's hold after its last routing; and the slice's
 repair round keeps 10 ps of hold and the ECO's hold stage 8 ps, since flat timing reads hold inside a slice about
-4.9 ps worse than the slice alone (`runs/top_second_read.rst`). These databases were built by the steps of `make
-signoff` run by hand, from the repair round's result made with make's command and thread count;
-`make signoff` itself has not finished at these commits. Apart from this paragraph and the release table's
+4.9 ps worse than the slice alone (`runs/top_second_read.rst`). The top's routed repair now gives each register pin that misses hold one
+buffer on its own net before the resizer's hold repair, which may no longer cost setup, and a `route_markers` stage
+routes again the nets of any marker that its detailed route leaves (`flow/ltm_top/timing_fix.tcl`,
+`flow/ltm_top/route_markers.tcl`). These databases were built by the steps of `make signoff` run by hand with
+make's commands and thread counts; `make signoff` itself has not finished at these commits. Apart from this paragraph and the release table's
 first rows, every layout figure in this file is of the RTL before the mend, whose four configurations signed off on 2026-12-25 with signoff 1.6d (`signoff run` and `signoff
 run --release` PASS for `ltm_slice`, `ltm_top`, `ltm_slice_eco` and `ltm_top_eco`; `runs/release.rst`, "Release
 runs with the memory supply pads"). Those databases were built on another machine and are not kept. That slice was
@@ -106,16 +108,17 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | item | state | figure and cause |
 | --- | --- | --- |
 | `ltm_slice` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 28 groups, `signoff run --record` on the slice whose repair round kept 10 ps of hold (make's command and 11 threads): setup +6.8 ps, hold +8.0 ps, port skew 32.1 ps, IR drop 0.91%, DRC and LVS clean; `signoff run --release` PASS, 29 groups (`runs/hold_margin_signoff.rst`) |
-| `ltm_top` of the RTL of this commit | SIGNOFF PASS (2026-12-27); `make top-bands` FAIL | 29 groups, `signoff run --record` on the top built by `make top-timing-fix` on that slice's views (10 setup, 7 slew and 17 hold threshold swaps): setup +8.5 ps, hold +3.0 ps (FF, on the views), port skew 24.9 ps, IR drop 1.82%, DRC clean in 324 of 1,617 windows, LVS, equivalence, gate-level simulation and mutants pass. `make top-bands` fails: 8 grid shapes 1 nm into two M6 bands, mended in the floorplan by `c24ccd3`, with which no top is built yet (`top_bands` in `signoff/pending`). `--release` not run |
+| `ltm_top` of the RTL of this commit | SIGNOFF PASS (2026-12-27); `make top-bands` PASS | 29 groups, `signoff run --record` on the top with the floorplan of `c24ccd3`, built by `make top-timing-fix` with the routed repair and `route_markers` stage of `735d297` on that slice's views (22 hold, 7 slew threshold swaps; 61 hold buffers on register pins; 13 nets routed again for 19 markers): setup +3.7 ps, hold +5.3 ps (FF, on the views), port skew 34.8 ps, IR drop 1.82%, DRC clean in 324 of 1,617 windows, LVS, equivalence, gate-level simulation and mutants pass. `make top-bands` and the rest of `make own-checks` pass (`runs/top_band_fix.rst`). `signoff run --release` PASS, 30 groups, the record check among them |
 | `ltm_slice_eco` of the RTL of this commit | SIGNOFF PASS (2026-12-27) | 29 groups, `signoff run --record`, after `make eco-slice-hold` added 14 hold buffers (8 ps margin): setup +5.5 ps, hold +8.3 ps, 2.01% of the instances changed, bank loop +8.3 ps at SS, DRC, LVS and frozen pass; `signoff run --release` PASS, 30 groups |
-| flat timing of the top and slice of the RTL of this commit | PASS (2026-12-27) | `make flat-timing`: setup +5.5 ps, hold +1.6 ps at FF (at the top's ports), +10.3 ps across the slices' edges; both modes, slow and fast corners |
-| `ltm_top_eco` of the RTL of this commit | SIGNOFF FAIL in `frozen` and `goals` only, both `tool:` rows (2026-12-27) | `make top-overflow-eco` made no swap, so the ECO's database is the signed-off top's byte for byte; sign-off passes 28 groups (setup +7.8 ps, hold +3.0 ps on the changed slice's views, IR drop 1.82%, DRC, LVS, levels) and stops in `frozen` ("frozen.start is the final layout itself") and in the change goal, which takes its figures from `frozen`. `make top-eco-unchanged` stands in (SHA-256 equal; its fault case fails on a changed and on a missing database). Its figures are not recorded; `runs/signoff.csv` holds the top ECO of `runs/top_second_read.rst` |
-| flat timing of the ECO, RTL of this commit | PASS (2026-12-27) | `make flat-timing-eco` on the top ECO and the eight changed slices: setup +5.4 ps, hold +1.6 ps at FF (at the top's ports), +10.4 ps across the slices' edges, +4.0 ps worst inside a slice (`runs/hold_margin_signoff.rst`) |
+| flat timing of the top and slice of the RTL of this commit | PASS (2026-12-27) | `make flat-timing` on that top and slice: setup +2.1 ps, hold +0.9 ps at FF, both inside a slice; +3.7 and +5.3 ps at the top's ports, +67.2 and +5.7 ps across the slices' edges; both modes, slow and fast corners (`runs/top_band_fix.rst`) |
+| `ltm_top_eco` of the RTL of this commit | SIGNOFF FAIL in `frozen` and `goals` only, both `tool:` rows (2026-12-27) | `make top-overflow-eco` on that top made no swap, so the ECO's database is the signed-off top's byte for byte; sign-off passes 28 groups (setup +3.7 ps, hold +5.3 ps on the changed slice's views, IR drop 1.82%, DRC, LVS, levels) and stops in `frozen` ("frozen.start is the final layout itself") and in the change goal, which takes its figures from `frozen`; the same as on the top before. `make top-eco-unchanged` stands in (SHA-256 equal; its fault case fails on a changed and on a missing database). Its figures are not recorded; `runs/signoff.csv` holds the top ECO of `runs/top_second_read.rst` |
+| flat timing of the ECO, RTL of this commit | PASS (2026-12-27) | `make flat-timing-eco` on that top ECO and the eight changed slices: setup +2.7 ps, hold +1.8 ps at FF, both inside a slice; +3.7 and +5.3 ps at the top's ports, +65.2 and +4.4 ps across the slices' edges (`runs/top_band_fix.rst`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
-| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, and the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) had routed the slice (detailed routing 3 hours) and was in its later stages when the session ended. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
+| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) had routed the slice (detailed routing 3 hours) and was in its later stages when the session ended, and the run at `709bef7` (2026-12-27, the lowest priority) was in the slice's detailed routing when this was written; its top stage lacks the `route_markers` stage of `735d297`. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | `signoff`'s mutant runner under load | a weakness of the tool | in one CI run of 2026-12-27 (at `75c5568`, beside two layout runs and flat timing) the slice's `mutants` check stopped with "the bench did not start: prlimit: failed to execute ...sh: Text file busy": sign-off wrote a bench script and ran it while the file was still open. The same command passed at `3e7fa3c` 20 minutes before and on the rerun. A failed mutants check is never waived in CI, so such a run is red and is run again |
+| sign-off's DRC on a top | a weakness of the check's reach | the deck runs on 324 of the top's 1,617 windows (`--seed` draws others). The top of `709bef7`, whose routed repair had left 19 router markers (18 M1/M2 spacing, 1 M2 short), gave SIGNOFF PASS with DRC clean, since no drawn window held a marker (`runs/top_band_fix.rst`). The flow now stops on any marker that its last detailed route leaves (`flow/ltm_top/route_markers.tcl`); a shape that the router does not mark and that lies outside the drawn windows is not checked |
 | `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
 | hand-off, RTL before the mend | packed, not kept | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
@@ -178,7 +181,7 @@ the check that the committed test cases match their generator, and the slice cou
 | `make slice-timing-fix` | the timing repair on the padded slice against sign-off's extraction, in three rounds: a clock trunk buffer far from its leaves moved to their centre and nets near the slew limit split (`flow/ltm_slice/timing_fix.tcl`), then the hold buffers that the late trunk left on input ports with little setup slack taken out down to 20 ps of hold (`flow/ltm_slice/timing_trim.tcl`), then the resizer's setup and hold repair (`flow/ltm_slice/timing_repair.tcl`); only the changed nets are routed again (part of `make slice-clock-fix`) |
 | `make slice-views` | the slice's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place`, `make top-final` | the top flow to a stage |
-| `make top-timing-fix` | timing repair on the routed top against sign-off's extraction: threshold swaps that change no wire first (setup, slew, and hold by faster leaf buffers), then, only if sign-off's slack or electrical group fails on their result, a repair that places and routes cells; its result is the top's final database |
+| `make top-timing-fix` | timing repair on the routed top against sign-off's extraction: threshold swaps that change no wire first (setup, slew, and hold by faster leaf buffers), then, only if sign-off's slack or electrical group fails on their result, a repair that places and routes cells (a hold buffer on each failing register pin's own net first, then the resizer, which may not cost setup; `flow/ltm_top/timing_fix.tcl`), and a stage that routes again the nets of any marker left and stops if markers remain (`flow/ltm_top/route_markers.tcl`); its result is the top's final database |
 | `make slice-insertion`, `make top-insertion` | clock arrival at every register of a final database, by part, at the slow and fast corners |
 | `make top-bands`, `make top-bands-fault` | holds the routed top and its LEF to the open M6 bands, and its fault case |
 | `make eco-sources` | the overflow ECO's patched copy of the RTL, benches, model and cases in `build/eco/src` |
