@@ -251,3 +251,25 @@ and final ``6_final.odb`` have the same SHA-256 (``ccb00b7b...``); its
 fault case fails on the changed slice's database and on a missing one.
 (The clone's ``eco/physical.mk`` and ``eco/top_unchanged.py`` were brought
 to ``735d297`` for these two targets.)
+
+Hand-off
+--------
+
+After this record's first form landed (``076e4d6``), the clone was checked
+out at that commit with nothing changed, and ``make handoff`` ran in it
+(17:30 to 17:50 UTC): the changed top's views, ``make top-bands`` on the
+changed top and its new LEF (0 of its 538,528 routing shapes on M6 in a
+band), ``make flat-timing-eco`` again (PASS) and ``make scan-flush-eco``
+again (PASS), then the files. From its ``README.txt``::
+
+  Written by make handoff on 2026-12-27 17:50 UTC in a checkout at commit 076e4d6.
+  Sign-off of the changed slice: PASS in build/ltm_slice_eco/signoff/report.json
+  Sign-off of the changed top: FAIL (frozen error, goals error) in build/ltm_top_eco/signoff/report.json
+  Flat timing: flat_timing PASS (parasitics from SPEF)
+  Scan chains: scan_flush PASS: 68 chains shift, 57273 flops, longest 1580, 282 s in all
+
+The hand-off (560 MB, in the clone's ``build/handoff``) is not kept in the
+repository. SHA-256 from its ``MANIFEST.sha256``: ``ltm_slice.gds``
+``1f915a50...``, ``ltm_top.gds`` ``3a36585a...``; of the manifest itself
+``932c4d31...``. The changed top's sign-off verdict in it is the FAIL of
+the two ``tool:`` rows above.

@@ -93,7 +93,7 @@ with 30 groups passed: setup +3.4 ps, hold +6.0 ps, DRC, frozen (the five swaps)
 PASS, the 3% goal, LVS, IR drop, equivalence and the rest. `make scan-flush-eco` passes (68 chains, 56,921
 flip-flops in the changed top; 8 chains of 6,569 in the changed slice). `make handoff` packs the changed slice and
 top (`doc/integration.rst`, Hand-off views); it ran end to end in a clean checkout at `2d3e55b` on 2026-12-25 (61
-minutes), and that run is the hand-off of record in `build/handoff`. The ECO's netlist patch
+minutes), the hand-off of that RTL; the hand-off of this commit's RTL ran at `076e4d6` (release table, `runs/top_band_fix.rst`). The ECO's netlist patch
 calls z3, which the machine provides.
 
 ![Routed slice: cells, the histogram macros in pairs facing their channels, the quantile table at the top, M6 straps and the two M6 bands](runs/ltm_slice_route.png)
@@ -120,6 +120,7 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | `signoff`'s mutant runner under load | a weakness of the tool | in one CI run of 2026-12-27 (at `75c5568`, beside two layout runs and flat timing) the slice's `mutants` check stopped with "the bench did not start: prlimit: failed to execute ...sh: Text file busy": sign-off wrote a bench script and ran it while the file was still open. The same command passed at `3e7fa3c` 20 minutes before and on the rerun. A failed mutants check is never waived in CI, so such a run is red and is run again |
 | sign-off's DRC on a top | a weakness of the check's reach | the deck runs on 324 of the top's 1,617 windows (`--seed` draws others). The top of `709bef7`, whose routed repair had left 19 router markers (18 M1/M2 spacing, 1 M2 short), gave SIGNOFF PASS with DRC clean, since no drawn window held a marker (`runs/top_band_fix.rst`). The flow now stops on any marker that its last detailed route leaves (`flow/ltm_top/route_markers.tcl`); a shape that the router does not mark and that lies outside the drawn windows is not checked |
 | `make signoff`'s two branches at once | a weakness | the top's and the slice ECO's detailed routing side by side held 33.8 and 14.8 GB resident on this machine's 47 GB and swapped 12 GB (`runs/release.rst`); `SIGNOFF_JOBS=1` runs them one after the other |
+| hand-off of the RTL of this commit | packed (2026-12-27), not kept | `make handoff` in a clean checkout of `076e4d6` (20 minutes), in the clone's `build/handoff`: the changed slice's sign-off PASS, the changed top's FAIL in the two `tool:` rows only, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 (`runs/top_band_fix.rst`, Hand-off) |
 | hand-off, RTL before the mend | packed, not kept | `make handoff` of 2026-12-25 in a clean checkout at `2d3e55b` (61 minutes beside other runs), in `build/handoff`: both ECO sign-offs PASS, flat timing PASS, scan shift PASS (68 chains), the M6 bands open in the changed top and its LEF; every file with its source and SHA-256 |
 
 ## Targets and measured results
