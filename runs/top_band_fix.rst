@@ -30,8 +30,7 @@ same clone (11:19 to 13:20 UTC, where the run stopped for want of the
 slice's GDS in its build folder), on the synthesis and floorplan of the
 floorplan trial of ``c24ccd3``; they were not run again.
 A ``make signoff`` from a clean checkout of ``709bef7`` ran beside these
-at the lowest priority; it was in the slice's detailed routing when this
-record was written.
+at the lowest priority (last section).
 
 The top's routed repair
 -----------------------
@@ -273,3 +272,23 @@ repository. SHA-256 from its ``MANIFEST.sha256``: ``ltm_slice.gds``
 ``1f915a50...``, ``ltm_top.gds`` ``3a36585a...``; of the manifest itself
 ``932c4d31...``. The changed top's sign-off verdict in it is the FAIL of
 the two ``tool:`` rows above.
+
+Clean ``make signoff`` at ``709bef7``
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 NUM_CORES=8`` from a
+clean clone of ``709bef7`` with an empty build folder, at the lowest
+priority beside the runs above, from 14:17 UTC. Its ``slice`` step (``make
+slice-clock-fix``) took 221.6 minutes, its ``slice-views`` step followed,
+and its ``signoff-slice`` step (18:00 to 18:08 UTC) gave::
+
+  SIGNOFF PASS ltm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +6.8 ps and hold +8.0 ps. Its ``6_final.odb`` and the four
+views (LEF, slow, typical and fast Liberty) have the same SHA-256 as those
+of the slice of record (``runs/hold_margin_signoff.rst``); its GDS differs
+from that slice's in 876 bytes, all in the date fields of the BGNLIB and
+145 BGNSTR records. So the slice of record is what ``make signoff``
+builds. The run then started the ``top`` and ``eco-slice-layout`` steps
+side by side; it stops with the session. ``709bef7``'s top stage has no
+``route_markers`` stage, so its top is not the top of record.

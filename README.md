@@ -115,7 +115,7 @@ signoff` rebuilds from this repository. Against that (`runs/release.rst`):
 | flat timing of the ECO, RTL of this commit | PASS (2026-12-27) | `make flat-timing-eco` on that top ECO and the eight changed slices: setup +2.7 ps, hold +1.8 ps at FF, both inside a slice; +3.7 and +5.3 ps at the top's ports, +65.2 and +4.4 ps across the slices' edges (`runs/top_band_fix.rst`) |
 | `signoff run`, all four configurations, RTL before the mend | SIGNOFF PASS (2026-12-25) | `ltm_slice` 28 groups, `ltm_slice_eco` 29, `ltm_top` 29, `ltm_top_eco` 30, each with `--record`, on the databases of record with the memory supply pads (code of `01011e6`) |
 | `signoff run --release`, all four configurations, RTL before the mend | PASS (2026-12-25) | `ltm_slice` 29 groups, `ltm_slice_eco` 30, `ltm_top` 30, `ltm_top_eco` 31 (each with its record check), on the same databases; the tops' DRC drew the same 324 windows as before the pads, with no M4.W.3 marker |
-| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) had routed the slice (detailed routing 3 hours) and was in its later stages when the session ended, and the run at `709bef7` (2026-12-27, the lowest priority) was in the slice's detailed routing when this was written; its top stage lacks the `route_markers` stage of `735d297`. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
+| one `make signoff` from a clean checkout | started, not finished | about 17 hours of stages in series, more than a working session, which stops every run when it ends. Since `d5db8bf` it runs in resumable steps (`scripts/step.py`, `make step-check`), the top and the slice ECO side by side. The run at `ea00bb4` (2026-12-25) built and signed off the slice and laid out the slice ECO, and stopped with its machine; the run at `0ca7704` was stopped when the RTL changed again, the run at `d288361`, of the mended RTL, stopped at the slice's sign-off, the run at `6508dab` was stopped in the slice's detailed routing by the session's end, the run at `ecceafa` signed off the slice and was stopped in the top's routed repair, whose check read 68 ps of setup missing on the slice's views, the run at `017f717` (2026-12-27, at the lowest priority beside the runs of record) had routed the slice (detailed routing 3 hours) and was in its later stages when the session ended, and the run at `709bef7` (2026-12-27, the lowest priority) built the slice, its views and its sign-off (SIGNOFF PASS, 28 groups): the slice's database and views are byte for byte those of record, its GDS differing only in record dates (`runs/top_band_fix.rst`). It was in the top and the slice ECO when the session ended; its top stage lacks the `route_markers` stage of `735d297`. The databases of record ran through make signoff's steps by hand (`make_signoff` in `signoff/pending`) |
 | the ECO's netlist patch under load | a weakness | with 20 s for each z3 call (`ECO_PROOF_TIMEOUT_MS`), run at the lowest priority under a load of about 20, it left 8 endpoints undecided and the stage stopped, as an undecided proof must; with 120 s it gave the eighth form's patch byte for byte (`runs/release.rst`), and make now gives 120 s. A heavier load may still leave a call undecided, which stops the stage |
 | `signoff`'s mutant runner under load | a weakness of the tool | in one CI run of 2026-12-27 (at `75c5568`, beside two layout runs and flat timing) the slice's `mutants` check stopped with "the bench did not start: prlimit: failed to execute ...sh: Text file busy": sign-off wrote a bench script and ran it while the file was still open. The same command passed at `3e7fa3c` 20 minutes before and on the rerun. A failed mutants check is never waived in CI, so such a run is red and is run again |
 | sign-off's DRC on a top | a weakness of the check's reach | the deck runs on 324 of the top's 1,617 windows (`--seed` draws others). The top of `709bef7`, whose routed repair had left 19 router markers (18 M1/M2 spacing, 1 M2 short), gave SIGNOFF PASS with DRC clean, since no drawn window held a marker (`runs/top_band_fix.rst`). The flow now stops on any marker that its last detailed route leaves (`flow/ltm_top/route_markers.tcl`); a shape that the router does not mark and that lies outside the drawn windows is not checked |
